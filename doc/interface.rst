@@ -96,13 +96,13 @@ Where a read and a write of the same register are accepted in the same cycle, th
 Scan
 ^^^^
 
-============  =====  =======================================================
-Port          Dir    Function
-============  =====  =======================================================
-scan_en       in     shift enable, 0 in functional mode
-scan_in[8:0]  in     chain inputs, chains 0 to 7 on core_clk, chain 8 on cfg_clk
-scan_out[8:0] out    chain outputs, held at 0 in functional mode
-============  =====  =======================================================
+=============  =====  ======================================================
+Port           Dir    Function
+=============  =====  ======================================================
+scan_en        in     shift enable, 0 in functional mode
+scan_in[8:0]   in     chain inputs, chains 0 to 7 on core_clk, chain 8 on cfg_clk
+scan_out[8:0]  out    chain outputs, held at 0 in functional mode
+=============  =====  ======================================================
 
 Reset behaviour
 ^^^^^^^^^^^^^^^
@@ -158,16 +158,26 @@ The new settings apply from the first symbol of the superframe at which they are
 Shared resources
 ^^^^^^^^^^^^^^^^
 
-====================================  ==============================================================
-Case                                  Outcome
-====================================  ==============================================================
-sum macro read port, dump and report  The report reads only between the end of a superframe's last dump and the start of the next superframe's first pilot field, when no dump reads, so they never meet. A report read that arrives during a dump is dropped by the slice.
-history macros, field write and read  The field write goes first. A history read of the macro being written waits until the field's writes end.
-AXI read and write, same register     The read returns the old value.
-full symbol buffer                    Arriving data symbols are discarded and STICKY.BUFFER_OVERFLOW is set. Discarding goes on until a superframe start that finds the buffer below full. Storing resumes with that superframe, whose first data word carries llr_sof.
-credit returned as an LLR word leaves The count is unchanged.
-COMMIT in the cycle of a superframe   Applied at that start.
-====================================  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - sum macro read port, dump and report
+     - The report reads only between the end of a superframe's last dump and the start of the next superframe's first pilot field, when no dump reads, so they never meet. A report read that arrives during a dump is dropped by the slice.
+   * - history macros, field write and read
+     - The field write goes first. A history read of the macro being written waits until the field's writes end.
+   * - AXI read and write of one register in one cycle
+     - The read returns the old value.
+   * - full symbol buffer
+     - Arriving data symbols are discarded and STICKY.BUFFER_OVERFLOW is set. Discarding goes on until a superframe start that finds the buffer below full. Storing resumes with that superframe, whose first data word carries llr_sof.
+   * - credit returned in the cycle an LLR word leaves
+     - The count is unchanged.
+   * - COMMIT in the cycle of a superframe start
+     - Applied at that start.
+   * - sticky bit set and cleared in one cycle
+     - The bit stays set.
 
 Correlator slice (corr_slice)
 -----------------------------
@@ -235,4 +245,4 @@ scan_in[3:0]         in     chain inputs
 scan_out[3:0]        out    chain outputs
 ===================  =====  ==================================================
 
-The ctl_ inputs change only while the top applies a COMMIT, and the demod samples them as the marked symbol arrives.
+The ``ctl_`` inputs change only while the top applies a COMMIT, and the demod samples them as the marked symbol arrives.

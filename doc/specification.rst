@@ -146,7 +146,7 @@ The loop holds a 24-bit phase theta and a 24-bit signed integrator f, both zero 
   zi  = sat_12((yi * COS[a] - yr * SIN[a] + 1024) >>> 11)
   u_n = z_n with sym_rot removed
 
-The phase detector works on data symbols. With t = u >>> 4 (8-bit), the decision a_n is the point (Pr, Pi) of the symbol's modulation with the smallest |tr - Pr| + |ti - Pi|, the lowest label on a tie, and
+The phase detector works on data symbols. With t = u >>> 4 (8-bit), the decision a_n is the point (Pr, Pi) of the symbol's modulation with the smallest L1 distance ``|tr - Pr| + |ti - Pi|``, the lowest label on a tie, and
 
 ::
 
