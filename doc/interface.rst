@@ -210,7 +210,7 @@ scan_in[3:0]         in     chain inputs
 scan_out[3:0]        out    chain outputs
 ===================  =====  ==================================================
 
-pilot_chip, pilot_rot, pilot_first and pilot_slot are valid with pilot_valid. A sum read returns within eight cycles. At most one history read is outstanding.
+pilot_chip, pilot_rot, pilot_first and pilot_slot are valid with pilot_valid, and the slice takes pilot_first and pilot_slot at chip 0. A field is dumped only if its chip 0 arrived after the last reset. A sum read is sampled at edge X and its data is driven from edge X + 4. The dump of a field holds the sum macro's read port from the cycle after its last tail chip for 16 * DELAY_TAPS cycles, and a sum read sampled in that window is dropped. A history read of the macro that the dump is writing waits until the field's writes end, and any request that arrives while a history read waits is dropped, so results stay in request order. At most one history read is outstanding. A request sampled at edge X is lost if ctl_reset is high at any of the edges X to X + 3.
 
 Demodulator (demod)
 -------------------
