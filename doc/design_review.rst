@@ -51,10 +51,10 @@ First review
      - Handshake outputs are gated by a registered enable of their own domain that closes before and opens after the logic's reset. The credit count resets to the decoder's depth
      - core_reset, cfg_reset (access in the first cycle after each reset)
    * - R8
-     - Self-dependent registers left unreset, so NCO and integrator start at   l X, and a reset inside a pilot field leaves partial sums
-     - ow       E
-     - very register whose next value depends on its own is reset or loaded by      c its first input. The first chip of a field loads the accumulator
-     - ore_reset (inside a pilot field); four-state simulation after reset
+     - Self-dependent registers left unreset, so NCO and integrator start at X, and a reset inside a pilot field leaves partial sums
+     - low
+     - Every register whose next value depends on its own is reset or loaded by its first input. The first chip of a field loads the accumulator
+     - core_reset (inside a pilot field); four-state simulation after reset
    * - R9
      - Partition outlines assume three cell sizes, so the demod starts at 74.8% instead of 62%
      - medium
