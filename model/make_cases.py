@@ -1,0 +1,607 @@
+import argparse
+import os
+
+import numpy as np
+
+import channel as ch
+import flatfish_model as model
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases")
+
+WRITE_SPACING = 20
+SETUP_START = 20
+SETUP_WRITES = 11 + model.DELAY_TAPS
+STIMULUS_START = SETUP_START + SETUP_WRITES * WRITE_SPACING + 400
+RUN_ON = 2000
+
+# a write reaches the core within this many cycles of its issue
+COMMIT_LATENCY = 60
+COMMIT_MARGIN = 400
+RESET_EXIT = 3
+DUMP_CYCLES = model.SLICE_WORDS + 16
+REPORT_CYCLES = model.REPORT_WORDS + 2 + 16
+
+LLR_SEPARATOR = "E" * 10
+EST_SEPARATOR = "E" * 17
+
+CASE_FORMAT = dict(header_len=720, periods=4, data_len=400)
+
+
+class Case:
+    def __init__(self, name, settings, superframes, link, seed, idle=0.0, lead_in=200, tail=300,
+                 pilot_radius=ch.HEADER_RADIUS, corrupt=None, run_on=RUN_ON):
+        self.name = name
+        self.settings = settings
+        self.link = link
+        self.rng = np.random.default_rng(seed)
+        self.idle = idle
+        self.lead_in = lead_in
+        self.tail = tail
+        self.pilot_radius = pilot_radius
+        self.corrupt = corrupt or {}
+        self.run_on = run_on
+        self.tx_settings = [settings] * superframes
+        self.pauses = {}
+        self.writes = []
+        self.events = []
+        self.actions = {}
+        self.hist_reads = []
+        self.flags = 0
+        self.notes = []
+        self.hist = None
+        self.write_config(SETUP_START, settings)
+
+    def switch(self, superframe, settings):
+        for k in range(superframe, len(self.tx_settings)):
+            self.tx_settings[k] = settings
+
+    def pause(self, index, cycles):
+        self.pauses[index] = cycles
+
+    def generate(self):
+        # transmitted stream through the channel
+        self.tx = ch.transmit(self.tx_settings, self.rng, self.link, self.lead_in, self.tail,
+                              self.pilot_radius, self.corrupt)
+        self.re, self.im = ch.propagate(self.tx, self.link, self.rng)
+        self.starts = self.tx.starts
+
+        # one line per cycle, idle lines between symbols
+        count = len(self.re)
+        lines = []
+        cycle_of = np.empty(count, dtype=np.int64)
+        for n in range(count):
+            for _ in range(self.pauses.get(n, 0)):
+                lines.append(self.idle_line())
+            while self.idle and self.rng.random() < self.idle:
+                lines.append(self.idle_line())
+            cycle_of[n] = STIMULUS_START + len(lines)
+            lines.append(1 << 24 | (int(self.re[n]) & 0xFFF) << 12 | (int(self.im[n]) & 0xFFF))
+        self.lines = lines
+        self.cycle_of = cycle_of
+        self.end_cycle = STIMULUS_START + len(lines)
+
+    def idle_line(self):
+        return int(self.rng.integers(0, 1 << 24))
+
+    def index_at(self, cycle):
+        return int(np.searchsorted(self.cycle_of, cycle))
+
+    def start_cycle(self, superframe):
+        return int(self.cycle_of[self.starts[superframe]])
+
+    def position_cycle(self, superframe, position):
+        return int(self.cycle_of[self.starts[superframe] + position])
+
+    def write_config(self, cycle, settings, first=None, commit=True):
+        writes = settings.register_writes(commit)
+        if first is not None:
+            writes.sort(key=lambda write: write[0] != first)
+            writes.append(writes.pop(next(i for i, w in enumerate(writes) if w[0] == model.REG_CONTROL)))
+        for number, (address, data) in enumerate(writes):
+            self.writes.append((cycle + number * WRITE_SPACING, address, data))
+        return cycle + (len(writes) - 1) * WRITE_SPACING
+
+    def commit_during(self, superframe, settings):
+        length = self.starts[superframe + 1] - self.starts[superframe]
+        begin = self.position_cycle(superframe, length // 2)
+        commit = self.write_config(begin, settings)
+        self.action_at(commit, ("commit", settings))
+        return commit
+
+    def action_at(self, cycle, action):
+        self.check_clear_of_starts(cycle, COMMIT_LATENCY + COMMIT_MARGIN)
+        index = self.index_at(cycle + COMMIT_LATENCY)
+        self.actions.setdefault(index, []).append(action)
+
+    def check_clear_of_starts(self, cycle, span):
+        for start in self.starts:
+            if start < len(self.cycle_of):
+                start_cycle = self.cycle_of[start]
+                assert not (cycle - COMMIT_MARGIN <= start_cycle <= cycle + span), \
+                    f"{self.name}: cycle {cycle} too close to the superframe start at {start_cycle}"
+
+    def event(self, cycle, code, argument):
+        self.events.append((cycle, code, argument))
+
+    def expect_sticky(self, cycle, bit):
+        self.event(cycle, 5, bit)
+
+    def run_model(self, start=0, stop=None):
+        return model.run(self.re, self.im, self.settings, self.actions, start, stop)
+
+    def superframe_counts(self, core):
+        return [(event[0], event[2]) for event in core.events if event[1] == "start"]
+
+    def llr_lines(self, core):
+        lines = []
+        starts = self.superframe_counts(core)
+        for symbol in core.demod.data:
+            if symbol.first:
+                count = max(c for index, c in starts if index <= symbol.index)
+                lines.append(f"// superframe {count}")
+            word = model.llr_word(symbol)
+            text = f"{word:010X}"
+            assert text != LLR_SEPARATOR, f"{self.name}: an LLR word equals the separator"
+            lines.append(text)
+        return lines
+
+    def est_lines(self, core):
+        lines = []
+        for count, _, words in core.reports:
+            lines.append(f"// report of superframe {count}")
+            for number, word in enumerate(words):
+                last = int(number == len(words) - 1)
+                lines.append(f"{last << 64 | word:017X}")
+        return lines
+
+    def decision_errors(self, core):
+        errors = {}
+        for symbol in core.demod.data:
+            superframe = int(np.searchsorted(self.starts, symbol.index, side="right")) - 1
+            label = int(self.tx.labels[symbol.index])
+            assert label >= 0, f"{self.name}: a demapped symbol is not a data symbol"
+            entry = errors.setdefault(superframe, [0, 0])
+            entry[0] += int(model.hard_decision(symbol) != label)
+            entry[1] += 1
+        return errors
+
+    def report_windows(self, core):
+        windows = []
+        for index, event, *rest in core.events:
+            if event == "report_due":
+                superframe = int(np.searchsorted(self.starts, index, side="right")) - 1
+                if superframe + 1 >= len(self.starts):
+                    continue
+                first_pilot = self.starts[superframe + 1] + self.tx.settings[superframe + 1].header_len
+                if first_pilot >= len(self.cycle_of):
+                    windows.append(None)
+                    continue
+                windows.append(int(self.cycle_of[first_pilot] - self.cycle_of[index]) - DUMP_CYCLES)
+        return windows
+
+    def write(self, output, cores):
+        folder = os.path.join(output, self.name)
+        os.makedirs(folder, exist_ok=True)
+
+        # one segment per core reset
+        llr = []
+        est = []
+        for number, core in enumerate(cores):
+            if number:
+                llr.append(LLR_SEPARATOR)
+                est.append(EST_SEPARATOR)
+            llr += self.llr_lines(core)
+            est += self.est_lines(core)
+        writes = sorted(self.writes, key=lambda write: write[0])
+        files = {
+            "regs.hex": [f"{c:08X}{a:04X}{d & 0xFFFFFFFF:08X}" for c, a, d in writes] + ["F" * 20],
+            "symbols.hex": [f"{line:07X}" for line in self.lines] + ["F" * 7],
+            "events.hex": [f"{c:08X}{code:02X}{arg:06X}" for c, code, arg in sorted(self.events)] + ["F" * 16],
+            "llr.hex": llr + ["F" * 10],
+            "est.hex": est + ["F" * 17],
+            "meta.hex": [f"{STIMULUS_START:08X}", f"{self.run_on:08X}", f"{self.flags:08X}", "F" * 8],
+        }
+        if self.hist is not None:
+            files["hist.hex"] = self.hist + ["F" * 16]
+        for name, lines in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+        return folder, files
+
+
+def base_settings(**changes):
+    values = dict(CASE_FORMAT)
+    values.update(changes)
+    return model.Settings(**values)
+
+
+def quarter_turn_frequency(settings):
+    return 1.0 / (4.0 * settings.period_len)
+
+
+def case_workload():
+    taps = (0.92 * np.exp(0.3j), 0.18 * np.exp(-1.1j), 0.06 * np.exp(2.0j))
+    settings = base_settings(ref_seed=0x2A5C1, payload_seed=0x1D0F3, modulation=model.APSK64,
+                             llr_shift=4, eq_taps=ch.equalizer_taps(taps))
+    link = ch.Channel(taps={0: taps}, phase_deg=3.0, frequency=1e-6, noise=10.0)
+    case = Case("workload", settings, 8, link, seed=101)
+    case.generate()
+    core = case.run_model()
+    return case, [core]
+
+
+def case_multitap():
+    rng = np.random.default_rng(202)
+    wanted = (1.0, 0.24 * np.exp(1.9j), 0.09 * np.exp(-0.7j))
+    taps = {0: wanted}
+    for beam in (5, 21, 38, 63):
+        taps[beam] = ch.random_taps(rng, int(rng.integers(2, 5)), 0.35)
+    settings = base_settings(ref_seed=0x0B3E7, payload_seed=0x3C1A5, modulation=model.QPSK,
+                             llr_shift=10, eq_taps=ch.equalizer_taps(wanted))
+    link = ch.Channel(taps=taps, phase_deg=35.0, frequency=quarter_turn_frequency(settings),
+                      noise=14.0)
+    case = Case("multitap", settings, 7, link, seed=203, idle=0.03)
+    changed = settings.with_changes(modulation=model.APSK16, llr_shift=7)
+    case.switch(4, changed)
+    case.generate()
+    case.commit_during(3, changed)
+    core = case.run_model()
+    case.notes.append("COMMIT to 16APSK applied at the start of superframe count 4")
+    return case, [core]
+
+
+def case_core_reset():
+    settings = base_settings(ref_seed=0x12345, payload_seed=0x2F00D, modulation=model.PSK8,
+                             llr_shift=8)
+    link = ch.Channel(taps={0: (0.95,)}, phase_deg=-10.0, frequency=2e-5, noise=16.0)
+    case = Case("core_reset", settings, 8, link, seed=303)
+    layout = model.layout_of(settings)
+    chip = 30
+    stop = case.lead_in + 3 * layout.length + settings.header_len + 2 * layout.period_len + chip
+    quiet = 40
+    width = 8
+    case.pause(stop, quiet + width)
+    case.generate()
+    fall = int(case.cycle_of[stop - 1]) + 1 + quiet
+    rise = fall + width
+    assert int(case.cycle_of[stop]) == rise
+    case.event(fall, 1, width)
+
+    # model before and after the reset
+    first = case.run_model(stop=stop)
+    resume = case.index_at(rise + RESET_EXIT)
+    second = case.run_model(start=resume)
+    # the first symbol taken after the reset is uncertain by a few cycles, and must not matter
+    reference = case.llr_lines(second) + case.est_lines(second)
+    for shift in range(-RESET_EXIT, 6):
+        other = case.run_model(start=case.index_at(rise + RESET_EXIT + shift))
+        assert case.llr_lines(other) + case.est_lines(other) == reference, \
+            f"core_reset: the stream after reset depends on its first symbol ({shift})"
+    case.notes.append(f"core_rst_n low at cycle {fall} for {width} cycles, inside pilot chip {chip} "
+                      f"after {quiet} idle cycles")
+    return case, [first, second]
+
+
+def case_cfg_reset():
+    settings = base_settings(ref_seed=0x33333, payload_seed=0x0ACE1, modulation=model.QPSK,
+                             llr_shift=10)
+    link = ch.Channel(taps={0: (1.0,)}, phase_deg=12.0, frequency=2e-6, noise=14.0)
+    case = Case("cfg_reset", settings, 7, link, seed=404)
+    cancelled = settings.with_changes(modulation=model.PSK8, llr_shift=8)
+    changed = settings.with_changes(modulation=model.APSK16, llr_shift=7)
+    case.switch(5, changed)
+    case.generate()
+
+    layout = model.layout_of(settings)
+    begin = case.position_cycle(3, layout.length // 3)
+    pending = case.write_config(begin, cancelled)
+    case.action_at(pending, ("commit", cancelled))
+
+    # cfg reset, then the first write in the cycle that cfg_rst_n rises
+    fall = pending + 300
+    width = 6
+    case.event(fall, 2, width)
+    case.action_at(fall, ("cancel",))
+    rise = fall + 2 * width
+    case.write_config(rise, changed, first=model.REG_DATA_LEN, commit=False)
+
+    commit = case.position_cycle(4, layout.length // 2)
+    case.writes.append((commit, model.REG_CONTROL, changed.control_word(commit=True)))
+    case.action_at(commit, ("commit", changed))
+    core = case.run_model()
+    case.notes.append(f"COMMIT of 8PSK at cycle {pending} cancelled by cfg_rst_n low at cycle {fall} "
+                      f"for {width} cfg_clk cycles, registers rewritten from cycle {rise} (DATA_LEN "
+                      f"first), COMMIT of 16APSK at cycle {commit}")
+    return case, [core]
+
+
+def occupancy(case, core, withheld):
+    arrivals = {}
+    starts = set(index for index, _ in case.superframe_counts(core))
+    for symbol in core.demod.data:
+        arrivals[int(case.cycle_of[symbol.index])] = symbol
+    start_cycles = set(int(case.cycle_of[index]) for index in starts)
+    level = 0
+    credits = model.LLR_CREDITS
+    owed = 0
+    discarding = False
+    overflow = None
+    peak = 0
+    levels_at_start = {}
+    begin, length = withheld
+    for cycle in range(STIMULUS_START, case.end_cycle + case.run_on):
+        withholding = begin <= cycle < begin + length
+        if cycle in start_cycles:
+            levels_at_start[cycle] = level
+            if discarding and level < model.BUFFER_DEPTH:
+                discarding = False
+        symbol = arrivals.get(cycle)
+        if symbol is not None:
+            if discarding:
+                pass
+            elif level < model.BUFFER_DEPTH:
+                level += 1
+            else:
+                discarding = True
+                if overflow is None:
+                    overflow = symbol
+        if level and credits:
+            level -= 1
+            credits -= 1
+            owed += 1
+        if not withholding and owed:
+            credits += 1
+            owed -= 1
+        peak = max(peak, level)
+    return overflow, peak, levels_at_start
+
+
+def case_credits():
+    settings = base_settings(ref_seed=0x1F1F1, payload_seed=0x05A5A, modulation=model.APSK32,
+                             llr_shift=5)
+    link = ch.Channel(taps={0: (1.0, 0.1j)}, phase_deg=4.0, noise=12.0)
+    settings = settings.with_changes(eq_taps=ch.equalizer_taps((1.0, 0.1j)))
+    case = Case("credits", settings, 6, link, seed=505)
+    case.generate()
+    core = case.run_model()
+    layout = model.layout_of(settings)
+
+    # overflow in the third period of superframe 3, drained before superframe 4 starts
+    target = case.starts[3] + settings.header_len + 2 * layout.period_len + 100
+    data = [symbol.index for symbol in core.demod.data]
+    position = int(np.searchsorted(data, target))
+    begin_index = data[position - (model.BUFFER_DEPTH + model.LLR_CREDITS + 120)]
+    begin = int(case.cycle_of[begin_index])
+    end = case.start_cycle(4) - 800
+    # withholding window
+    withheld = (begin, end - begin)
+    case.event(begin, 3, end - begin)
+    overflow, peak, levels = occupancy(case, core, withheld)
+    assert overflow is not None, "credits: the buffer never overflows"
+    superframe = int(np.searchsorted(case.starts, overflow.index, side="right")) - 1
+    assert superframe == 3, f"credits: overflow in superframe {superframe}"
+    first_data = case.starts[3] + settings.header_len + model.FIELD_LEN
+    assert overflow.index - first_data > 300
+    assert levels[case.start_cycle(4)] < model.BUFFER_DEPTH - 500
+    case.flags |= 1
+    case.expect_sticky(end + 200, model.STICKY_BUFFER_OVERFLOW)
+    case.notes.append(f"credits withheld for {end - begin} cycles from cycle {begin}, overflow at "
+                      f"stream symbol {overflow.index}, storing resumes with superframe count 4")
+    return case, [core]
+
+
+def case_commit_buffer():
+    taps = (0.9 * np.exp(-0.4j), 0.3 * np.exp(1.2j), 0.12 * np.exp(-2.2j))
+    settings = base_settings(ref_seed=0x00F0F, payload_seed=0x3ABCD, modulation=model.QPSK,
+                             llr_shift=9, eq_taps=ch.quantize_taps([1.0 / taps[0]]))
+    link = ch.Channel(taps={0: taps}, phase_deg=-8.0, noise=12.0)
+    case = Case("commit_buffer", settings, 7, link, seed=606)
+    changed = settings.with_changes(modulation=model.PSK8, llr_shift=8, eq_taps=ch.equalizer_taps(taps))
+    case.switch(4, changed)
+    case.generate()
+    case.commit_during(3, changed)
+    core = case.run_model()
+
+    layout = model.layout_of(settings)
+    begin = case.position_cycle(3, layout.length - 500)
+    length = 1800
+    case.event(begin, 3, length)
+    overflow, peak, _ = occupancy(case, core, (begin, length))
+    assert overflow is None and peak < model.BUFFER_DEPTH - 300, f"commit_buffer: peak {peak}"
+    case.notes.append(f"credits withheld for {length} cycles from cycle {begin}, about {peak} symbols "
+                      f"buffered across the start at which the COMMIT applies")
+    return case, [core]
+
+
+def case_est_stall():
+    settings = base_settings(ref_seed=0x2B2B2, payload_seed=0x11111, modulation=model.QPSK,
+                             llr_shift=10)
+    link = ch.Channel(taps={0: (0.9, -0.15j)}, phase_deg=25.0, noise=14.0)
+    case = Case("est_stall", settings, 6, link, seed=707)
+    case.generate()
+    core = case.run_model()
+    due = [index for index, event, *rest in core.events if event == "report_due"]
+    begin = int(case.cycle_of[due[1]]) - 300
+    end = int(case.cycle_of[due[2]]) + DUMP_CYCLES + 400
+    case.event(begin, 4, end - begin)
+    case.flags |= 2
+    case.expect_sticky(end + 200, model.STICKY_REPORT_CUT)
+    case.expect_sticky(end + 400, model.STICKY_REPORT_SKIPPED)
+    counts = [count for count, _, _ in core.reports]
+    case.notes.append(f"est_ready low for {end - begin} cycles from cycle {begin}: report {counts[1]} "
+                      f"is cut and report {counts[2]} skipped")
+    return case, [core]
+
+
+def case_lock():
+    settings = base_settings(data_len=500, ref_seed=0x3F00F, payload_seed=0x0F0F0,
+                             modulation=model.PSK8, llr_shift=8, sync_miss_limit=2)
+    link = ch.Channel(taps={0: (1.0,)}, phase_deg=-15.0, frequency=1e-6, noise=15.0)
+    corrupt = {2: 110, 4: 110, 5: 110}
+    case = Case("lock", settings, 9, link, seed=808, idle=0.01, corrupt=corrupt, run_on=1500)
+    case.generate()
+    core = case.run_model()
+    # misses, loss and relock
+    events = [(index, event) for index, event, *rest in core.events
+              if event in ("lock", "miss", "unlock")]
+    unlock = [index for index, event in events if event == "unlock"]
+    assert len(unlock) == 1 and unlock[0] == case.starts[5] + model.SOSF_LEN - 1, events
+    relock = [index for index, event in events if event == "lock"]
+    assert relock[-1] == case.starts[6] + model.SOSF_LEN - 1, events
+    # every report must end before the next check, where lock can be lost
+    for index, event, *rest in core.events:
+        if event == "report_due":
+            superframe = int(np.searchsorted(case.starts, index, side="right")) - 1
+            check = case.cycle_of[case.starts[superframe + 1] + model.SOSF_LEN - 1]
+            assert case.cycle_of[index] + DUMP_CYCLES + REPORT_CYCLES + 50 < check
+    assert model.STICKY_LOCK_LOST in core.sticky
+    case.expect_sticky(int(case.cycle_of[unlock[0]]) + 300, model.STICKY_LOCK_LOST)
+    case.notes.append(f"SOSF corrupted in superframes {sorted(corrupt)} of the stream: misses at "
+                      f"{[i for i, e in events if e == 'miss']}, lock lost at stream symbol {unlock[0]} "
+                      f"and regained at {relock[-1]}")
+    return case, [core]
+
+
+def case_wrap():
+    settings = base_settings(data_len=model.MIN_DATA_LEN, periods=66, ref_seed=0x15555,
+                             payload_seed=0x2AAAA, modulation=model.QPSK, llr_shift=10, sum_shift=0)
+    link = ch.Channel(taps={0: (1.0,)}, phase_deg=-90.0, noise=5.0)
+    case = Case("wrap", settings, 2, link, seed=909, pilot_radius=2040 * np.sqrt(2), run_on=1200)
+    case.generate()
+    core = case.run_model()
+    fields = [record for record in core.fields if record.superframe == 1]
+    exact_re = sum(int(record.values[0][0, 0]) for record in fields)
+    exact_im = sum(int(record.values[1][0, 0]) for record in fields)
+    word = core.reports[0][2][1]
+    got_re = model.wrap(word & 0xFFFFFFFF, 32)
+    got_im = model.wrap(word >> 32, 32)
+    assert abs(exact_re) >= 1 << 23 and abs(exact_im) >= 1 << 23, (exact_re, exact_im)
+    assert (got_re, got_im) == (model.wrap(exact_re, 24), model.wrap(exact_im, 24)), \
+        f"wrap: reported {got_re} and {got_im} for sums {exact_re} and {exact_im}"
+    case.notes.append(f"beam 0 tap 0 sums {exact_re} and {exact_im} are reported wrapped as "
+                      f"{got_re} and {got_im}")
+    return case, [core]
+
+
+def case_ambiguity():
+    settings = base_settings(ref_seed=0x0C0DE, payload_seed=0x1BEEF, modulation=model.APSK16,
+                             llr_shift=7, ambig_en=True)
+    link = ch.Channel(taps={0: (1.0,)}, phase_deg=100.0, noise=14.0)
+    case = Case("ambiguity", settings, 6, link, seed=1010)
+    case.generate()
+    core = case.run_model()
+    errors = case.decision_errors(core)
+    assert all(wrong == 0 for wrong, _ in errors.values()), f"ambiguity: decision errors {errors}"
+    return case, [core]
+
+
+def case_history():
+    settings = base_settings(periods=8, ref_seed=0x24680, payload_seed=0x13579,
+                             modulation=model.APSK32, llr_shift=5)
+    link_taps = {0: (1.0, 0.2 * np.exp(0.5j)), 9: (0.3j, 0.1), 30: (-0.25, 0.05j),
+                 51: (0.2 * np.exp(2j),)}
+    settings = settings.with_changes(eq_taps=ch.equalizer_taps(link_taps[0]))
+    link = ch.Channel(taps=link_taps, phase_deg=5.0, noise=12.0)
+    case = Case("history", settings, 4, link, seed=1111, idle=0.02)
+    case.generate()
+    core = case.run_model()
+    fields = core.fields
+
+    def field_end(superframe, period):
+        record = next(r for r in fields if r.superframe == superframe and r.period == period)
+        return int(case.cycle_of[record.end_index])
+
+    due = {count: int(case.cycle_of[index]) for index, event, *rest in core.events
+           if event == "report_due" for count in rest}
+    reporting = [(cycle + DUMP_CYCLES, cycle + DUMP_CYCLES + REPORT_CYCLES) for cycle in due.values()]
+    # slot 1 and slot 3 are read while the other slot of their macro is written, slot 6 while its
+    # own field is written, and slot 9 while a report is in progress
+    rng = np.random.default_rng(1112)
+    plan = [
+        (1, field_end(3, 0) + 40),
+        (0, field_end(3, 0) + DUMP_CYCLES + 300),
+        (12, field_end(3, 3) - 30),
+        (9, due[2] + DUMP_CYCLES + 100),
+        (3, field_end(3, 2) + 40),
+        (15, field_end(3, 5) + 200),
+        (6, field_end(3, 6) + 40),
+    ]
+    lines = []
+    for slot, cycle in sorted(plan, key=lambda item: item[1]):
+        slice_index = int(rng.integers(0, model.SLICES))
+        word = int(rng.integers(0, model.SLICE_WORDS))
+        value = core.history_value(slice_index, slot, word, case.index_at(cycle))
+        assert value is not None, f"history: slot {slot} not yet written at cycle {cycle}"
+        re, im, record = value
+        written = int(case.cycle_of[record.end_index])
+        # a read of the slot whose field is being dumped waits for the dump, so it gets the new field
+        assert cycle > written + 20, f"history: slot {slot} read too close to its write"
+        wait = REPORT_CYCLES if any(low <= cycle < high for low, high in reporting) else 0
+        later = [r for r in fields if r.slot == slot and r.end_index > record.end_index]
+        if later:
+            rewrite = int(case.cycle_of[later[0].end_index])
+            assert rewrite > cycle + wait + 300, f"history: slot {slot} rewritten too soon"
+        address = word | slot << 7 | slice_index << 12
+        case.writes.append((cycle, model.REG_HIST_ADDR, address))
+        case.hist_reads.append((slice_index, slot, word, re, im, record.number))
+        line = slice_index << 62 | slot << 58 | word << 51 | (im & 0x7FFFF) << 19 | (re & 0x7FFFF)
+        lines.append(f"{line:016X}")
+    case.notes.append("history reads of slots " + ", ".join(
+        f"{slot} (field {number})" for _, slot, _, _, _, number in case.hist_reads))
+    case.hist = lines
+    return case, [core]
+
+
+CASES = {
+    "workload": case_workload,
+    "multitap": case_multitap,
+    "core_reset": case_core_reset,
+    "cfg_reset": case_cfg_reset,
+    "credits": case_credits,
+    "commit_buffer": case_commit_buffer,
+    "est_stall": case_est_stall,
+    "lock": case_lock,
+    "wrap": case_wrap,
+    "ambiguity": case_ambiguity,
+    "history": case_history,
+}
+
+
+def summary(case, cores):
+    cycles = case.end_cycle + case.run_on
+    words = sum(len(core.demod.data) for core in cores)
+    reports = sum(len(core.reports) for core in cores)
+    windows = [w for core in cores for w in case.report_windows(core) if w is not None]
+    errors = {}
+    for core in cores:
+        for superframe, (wrong, total) in case.decision_errors(core).items():
+            errors[superframe] = (wrong, total)
+    names = [model.MODULATION_NAMES[s.modulation] for s in case.tx_settings]
+    text = [f"{case.name}: {cycles} cycles, {len(case.re)} symbols, {words} LLR words, "
+            f"{reports} reports, shortest report window {min(windows) if windows else '-'} cycles"]
+    text.append("  modulation by stream superframe: " + ", ".join(names))
+    text.append("  decision errors by stream superframe: " + ", ".join(
+        f"{k}: {wrong}/{total}" for k, (wrong, total) in sorted(errors.items())))
+    text += ["  " + note for note in case.notes]
+    return "\n".join(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output", default=DEFAULT_OUTPUT)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    arguments = parser.parse_args()
+    total = 0
+    for name in arguments.cases:
+        case, cores = CASES[name]()
+        folder, files = case.write(arguments.output, cores)
+        total += case.end_cycle + case.run_on
+        counts = {n: sum(not line.startswith("//") for line in lines[:-1]) for n, lines in files.items()}
+        print(f"wrote {folder}: " + ", ".join(f"{n} ({count} lines)" for n, count in counts.items()))
+        print(summary(case, cores))
+    print(f"{len(arguments.cases)} cases, {total} cycles in all")
+
+
+if __name__ == "__main__":
+    main()
