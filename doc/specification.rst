@@ -49,7 +49,7 @@ Every received symbol gives a sign pair sI = +1 if sym_i >= 0 else -1, and sQ li
   CQ = sum_k (sQ_k * eI_k - sI_k * eQ_k)
   metric = |CI| + |CQ|
 
-While unlocked, the first symbol whose metric reaches SYNC_THRESHOLD is taken as SOSF symbol 269. Sync is then locked and the frame timer counts from there. While locked, the metric is checked only at SOSF symbol 269 of each superframe. A check below the threshold counts a miss, and a check that passes clears the count. When the count reaches SYNC_MISS_LIMIT, sync unlocks, sets STICKY.LOCK_LOST and searches again from the next symbol. Positions before the 270th symbol after reset, or after a change of REF_SEED, are not searched.
+While unlocked, the first symbol whose metric reaches SYNC_THRESHOLD is taken as SOSF symbol 269. Sync is then locked and the frame timer counts from there. While locked, the metric is checked only at SOSF symbol 269 of each superframe. A check below the threshold counts a miss, and a check that passes clears the count. When the count reaches SYNC_MISS_LIMIT, sync unlocks, sets STICKY.LOCK_LOST and searches again from the next symbol. Positions before the 270th symbol after reset, or after an unlocked COMMIT that changes REF_SEED, are not searched. A change of REF_SEED applied while locked does not restart that count.
 
 The coefficients c_k depend on REF_SEED. They are recomputed after every shadow load that changes REF_SEED, two per cycle, and a change while locked is computed ahead from the pending value so that the check of the next superframe uses the new seed.
 
@@ -67,7 +67,7 @@ pilot symbol                 1         reference rotation
 data symbol                  0         payload rotation
 ===========================  ========  ==========================================
 
-sym_sof is set on header symbol 0.
+sym_sof is set on header symbol 0. SUPERFRAMES counts every superframe start while locked, including a superframe that then loses lock at its own check, so the first forwarded superframe has the count 1. A core reset clears it and a loss of lock does not.
 
 Pilot broadcast
 ---------------
@@ -116,7 +116,7 @@ sum words                slice 0 words 0 to 16 * DT - 1, then slices 1, 2 and 3
 trailer, with est_last   63:48 0xF1A8, 47:32 superframe count, 31:16 sum words sent, 8 cut, 3:0 est_spare of slices 3 to 0
 =======================  =====================================================================
 
-The superframe count is the value of SUPERFRAMES for that superframe, modulo 2^16. The top reads the sums only until the first pilot field of the next superframe begins. A report that has not read every sum by then is cut. The words already read are sent, then the trailer with the cut bit set, and STICKY.REPORT_CUT is set. If a report is due while the trailer of the previous one has not yet been taken, the new report is skipped and STICKY.REPORT_SKIPPED is set.
+The superframe count is the value of SUPERFRAMES for that superframe, modulo 2^16. The top reads the sums only until the first pilot field of the next superframe begins. A report that has not read every sum by then is cut. The words already read are sent, then the trailer with the cut bit set, and STICKY.REPORT_CUT is set. If a report is due while the trailer of the previous one has not yet been taken, the new report is skipped and STICKY.REPORT_SKIPPED is set. A loss of lock does not stop a report in progress.
 
 Demodulator
 -----------
@@ -153,14 +153,14 @@ The phase detector works on data symbols. With t = u >>> 4 (8-bit), the decision
   e_n = ti * Pr - tr * Pi        for data symbols, else 0
   E_n = e_n * 2^7
 
-Over the SOSF symbols of each superframe the loop sums u. After SOSF symbol 269 (the 270th SOSF symbol since the marker), with the sum (Ar, Ai), q is 0 for Ar >= 0 and Ai >= 0, 1 for Ar < 0 and Ai >= 0, 2 for both negative and 3 for Ar >= 0 and Ai < 0. With AMBIG_EN set, C_n = q * 2^22 for that symbol, else 0, and C_n = 0 for every other symbol. This removes the quarter-turn ambiguity of the decision-directed loop at every superframe.
+Over the SOSF symbols of each superframe the loop sums u. After SOSF symbol 269 (the 270th SOSF symbol since the marker), with the sum (Ar, Ai), q is 0 for Ar >= 0 and Ai >= 0, 1 for Ar < 0 and Ai >= 0, 2 for both negative and 3 for Ar >= 0 and Ai < 0. With AMBIG_EN set, C_n = q * 2^22 for that symbol, else 0, and C_n = 0 for every other symbol. This removes the quarter-turn ambiguity of the decision-directed loop at every superframe. It does not resolve the finer ambiguity of an 8PSK or APSK ring, so a link acquires in QPSK and moves to a higher order by COMMIT once the loop has settled. After a reset the integrator starts at zero, so the first superframe after lock can be lost at a large carrier offset.
 
 ::
 
   theta_(n+1) = (theta_n + f_n + (E_(n-8) >>> KP_SHIFT) + C_(n-8)) mod 2^24
   f_(n+1)     = wrap_24(f_n + (E_(n-8) >>> KI_SHIFT))
 
-E and C are zero before the first symbol. An error therefore reaches the derotator nine symbols later through the proportional path and ten through the integrator, within the limit of ten cycles. stat_freq takes f_n when the marked symbol n enters the loop.
+E and C are zero before the first symbol. KP_SHIFT and KI_SHIFT are those of symbol n, the symbol whose phase the update produces. An error therefore reaches the derotator nine symbols later through the proportional path and ten through the integrator, within the limit of ten cycles. stat_freq takes f_n when the marked symbol n enters the loop.
 
 Symbol buffer
 ^^^^^^^^^^^^^
