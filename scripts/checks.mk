@@ -1,0 +1,71 @@
+include tools/checks.mk
+
+CHECK_LEVELS := corr_slice demod flatfish
+CHECK_PARTITIONS := corr_slice demod
+CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_TIMER="$(CHECK_TIMER)" \
+  FLOW_HOME="$(FLOW_HOME)"
+
+.PHONY: checks check-fourstate check-loop-latency check-scan clock-report flat-timing
+checks: check-fourstate check-loop-latency check-scan clock-report flat-timing
+
+# each check takes further options in a variable of its own, for example another case or output folder
+FOURSTATE_OPTIONS ?=
+LOOP_LATENCY_OPTIONS ?=
+SCAN_OPTIONS ?=
+CLOCK_OPTIONS ?=
+FLAT_OPTIONS ?=
+
+# rtl
+check-fourstate:
+	@$(CHECK_ENV) scripts/fourstate_check $(FOURSTATE_OPTIONS)
+
+check-loop-latency:
+	@$(CHECK_ENV) scripts/loop_latency_check $(LOOP_LATENCY_OPTIONS)
+
+# views
+CHECK_MACROS = $(sort $(MACROS_corr_slice) $(MACROS_demod))
+check_macro_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
+check_macro_libs = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
+check_view_lefs = $(if $(filter flatfish,$(1)),$(foreach part,$(CHECK_PARTITIONS),build/$(part)/views/$(part).lef))
+check_view_libs = $(if $(filter flatfish,$(1)),$(foreach part,$(CHECK_PARTITIONS),build/$(part)/views/$(part)_$(2).lib))
+
+# scan chains of the stitched netlists that the final stage writes, with the partitions' netlists after
+# the top's because its chains run through them
+SCAN_NETLISTS_corr_slice ?= build/corr_slice/final.v
+SCAN_NETLISTS_demod ?= build/demod/final.v
+SCAN_NETLISTS_flatfish ?= build/flatfish/final.v build/corr_slice/final.v build/demod/final.v
+
+define check_level_rules
+.PHONY: check-scan-$(1) clock-report-$(1)
+check-scan: check-scan-$(1)
+clock-report: clock-report-$(1)
+
+check-scan-$(1):
+	@$$(CHECK_ENV) scripts/scan_shift_check $$(SCAN_NETLISTS_$(1)) $$(SCAN_OPTIONS)
+
+# clock latency and skew of the final database, with its extracted parasitics
+clock-report-$(1):
+	@$$(CHECK_ENV) \
+	  CLOCK_LEFS="$$(TECH_LEF) $$(SC_LEF) $$(call check_macro_lefs,$$(MACROS_$(1))) $$(call check_view_lefs,$(1))" \
+	  CLOCK_LIBS="$$(SS_LIBS) $$(call check_macro_libs,$$(MACROS_$(1))) $$(call check_view_libs,$(1),SS)" \
+	  scripts/clock_report $(1) build/$(1)/final.def --spef build/$(1)/final.spef $$(CLOCK_OPTIONS)
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_level_rules,$(level))))
+
+# flat timing across the hierarchy, on the netlists and parasitics of the sign-off runs
+FLAT_SIGNOFF_corr_slice ?= build/signoff/corr_slice
+FLAT_SIGNOFF_demod ?= build/signoff/demod
+FLAT_SIGNOFF_flatfish ?= build/signoff/flatfish
+FLAT_SPEFS = -=$(FLAT_SIGNOFF_flatfish)/parasitics/{CORNER}.spef \
+  $(foreach slice,0 1 2 3,u_slice$(slice)=$(FLAT_SIGNOFF_corr_slice)/parasitics/{CORNER}.spef) \
+  u_demod=$(FLAT_SIGNOFF_demod)/parasitics/{CORNER}.spef
+
+flat-timing:
+	@$(CHECK_ENV) FLAT_LEFS="$(TECH_LEF) $(SC_LEF) $(call check_macro_lefs,$(CHECK_MACROS))" \
+	  FLAT_LIBS_SS="$(SS_LIBS) $(call check_macro_libs,$(CHECK_MACROS))" \
+	  FLAT_LIBS_FF="$(FF_LIBS) $(call check_macro_libs,$(CHECK_MACROS))" \
+	  scripts/flat_timing --top flatfish \
+	  $(foreach level,flatfish $(CHECK_PARTITIONS),--netlist $(FLAT_SIGNOFF_$(level))/layout/final.v) \
+	  $(foreach spef,$(FLAT_SPEFS),--spef $(spef)) \
+	  --sdc func=constraints/flatfish_func.sdc --sdc shift=constraints/flatfish_shift.sdc $(FLAT_OPTIONS)
