@@ -16,7 +16,8 @@ REPORT_WORDS = SLICES * SLICE_WORDS
 HISTORY_SLOTS = 16
 BUFFER_DEPTH = 2048
 LLR_CREDITS = 64
-MIN_SUPERFRAME = 2112
+# header and data long enough to read a report before the next pilot field
+MIN_REPORT_WINDOW = 81 * DELAY_TAPS + 40
 MIN_DATA_LEN = 17 * DELAY_TAPS + 8
 MAX_DATA_LEN = 1984
 LOOP_DELAY = 8
@@ -227,7 +228,7 @@ class Settings:
                 and 0 <= self.llr_shift <= 15
                 and 0 <= self.kp_shift <= 15
                 and 0 <= self.ki_shift <= 23
-                and self.superframe_len >= MIN_SUPERFRAME)
+                and self.header_len + self.data_len >= MIN_REPORT_WINDOW)
 
     def control_word(self, commit=False):
         return (int(commit) | int(self.ambig_en) << 1 | int(self.ramp_en) << 2
@@ -562,6 +563,10 @@ class Flatfish:
             self.position = None
             self.sticky.add(STICKY_LOCK_LOST)
             self.events.append((index, "unlock"))
+            if self.pending is not None:
+                self._load(self.pending)
+                self.pending = None
+                self.events.append((index, "commit_loaded"))
 
     def _start_superframe(self, index):
         self.position = 0

@@ -74,7 +74,7 @@ module config_regs
   localparam logic [31:0] ID_VALUE = 32'h464C4631;
   localparam int MIN_DATA_LEN = 17 * DELAY_TAPS + 8;
   localparam int MAX_DATA_LEN = 1984;
-  localparam int MIN_SUPERFRAME = 2112;
+  localparam int MIN_REPORT_WINDOW = 81 * DELAY_TAPS + 40;
 
   logic [11:0] eq_real [DELAY_TAPS];
   logic [11:0] eq_imag [DELAY_TAPS];
@@ -222,12 +222,7 @@ module config_regs
   // format check, two cycles behind the registers
   // Writes are at least three cycles apart, so the result is settled before a COMMIT that follows a format write.
   logic        range_ok;
-  logic [11:0] checked_header;
-  logic [15:0] periods_length;
-  logic [4:0]  periods_clamped;
-
-  // seventeen periods of the shortest legal length already exceed the minimum superframe
-  assign periods_clamped = (periods > 10'd16) ? 5'd17 : periods[4:0];
+  logic [12:0] window;
 
   always_ff @(posedge clk) begin
     range_ok <= (header_len >= 12'd270)
@@ -237,9 +232,8 @@ module config_regs
               && (sync_miss_limit != 4'd0)
               && (modulation <= MOD_64APSK)
               && (ki_shift <= 5'd23);
-    checked_header <= header_len;
-    periods_length <= 16'(periods_clamped) * (16'd64 + 16'(data_len));
-    format_legal <= range_ok && (17'(checked_header) + 17'(periods_length) >= 17'(MIN_SUPERFRAME));
+    window <= 13'(header_len) + 13'(data_len);
+    format_legal <= range_ok && (window >= 13'(MIN_REPORT_WINDOW));
   end
 
 endmodule

@@ -47,12 +47,14 @@ module flatfish
   assign scan_out = 9'd0;
 
   // resets
-  logic core_port_reset;
+  logic [1:0] core_port_reset;
   logic core_reset;
   logic cfg_port_reset;
   logic cfg_reset;
 
-  reset_sync u_core_reset (
+  reset_sync #(
+    .PORTS(2)
+  ) u_core_reset (
     .clk(core_clk),
     .rst_n_async(core_rst_n),
     .port_reset(core_port_reset),
@@ -476,7 +478,7 @@ module flatfish
   estimate_report u_estimate_report (
     .clk(core_clk),
     .reset(core_reset),
-    .port_reset(core_port_reset),
+    .port_reset(core_port_reset[0]),
     .scan_en(scan_en),
     .tag_field_end(tag_field_end),
     .tag_last_period(tag_last_period),
@@ -686,7 +688,7 @@ module flatfish
   llr_port u_llr_port (
     .clk(core_clk),
     .reset(core_reset),
-    .port_reset(core_port_reset),
+    .port_reset(core_port_reset[1]),
     .scan_en(scan_en),
     .demod_valid(demod_llr_valid),
     .demod_data(demod_llr_data),

@@ -65,7 +65,7 @@ module slice_history
       assign macro_busy[M] = select_write;
 
       // a read of a busy macro waits in the reader
-      assert property (@(posedge clk) disable iff (reset) !(select_write && select_read));
+      assert property (@(posedge clk) disable iff (reset !== 1'b0) !(select_write && select_read));
 
       always_ff @(posedge clk) begin
         if (reset) begin

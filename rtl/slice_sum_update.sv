@@ -143,7 +143,7 @@ module slice_sum_update
   end
 
   // every word is updated once per dump, so no write is pending for the word being read
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     read && !read_est |-> !(word_valid && word_addr == raddr) && !(value_valid && value_addr == raddr)
       && !(write && waddr == raddr));
 
