@@ -118,25 +118,34 @@ module axi_slave (
 
   clock_gate u_write_response_gate (
     .clk(clk),
-    .enable(write_fire),
+    .enable(write_fire | reset),
     .test_enable(scan_en),
     .gated_clk(write_response_clk)
   );
 
   clock_gate u_read_response_gate (
     .clk(clk),
-    .enable(read_fire),
+    .enable(read_fire | reset),
     .test_enable(scan_en),
     .gated_clk(read_response_clk)
   );
 
+  // responses are control outputs, so they are known from reset on
   always_ff @(posedge write_response_clk) begin
-    axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+    if (reset) begin
+      axi_bresp <= RESP_OKAY;
+    end else begin
+      axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+    end
   end
 
   always_ff @(posedge read_response_clk) begin
     axi_rdata <= read_data;
-    axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+    if (reset) begin
+      axi_rresp <= RESP_OKAY;
+    end else begin
+      axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+    end
   end
 
 endmodule

@@ -385,13 +385,18 @@ module estimate_report
 
   clock_gate u_output_gate (
     .clk(clk),
-    .enable(pop),
+    .enable(pop | reset),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    {est_last, est_data} <= fifo[read_pointer];
+    est_data <= fifo[read_pointer][63:0];
+    if (reset) begin
+      est_last <= 1'b0;
+    end else begin
+      est_last <= fifo[read_pointer][64];
+    end
   end
 
 endmodule

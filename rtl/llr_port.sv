@@ -34,15 +34,20 @@ module llr_port (
 
   clock_gate u_word_gate (
     .clk(clk),
-    .enable(demod_valid),
+    .enable(demod_valid | reset),
     .test_enable(scan_en),
     .gated_clk(word_clk)
   );
 
   always_ff @(posedge word_clk) begin
     llr_data <= demod_data;
-    llr_bits <= demod_bits;
-    llr_sof <= demod_sof;
+    if (reset) begin
+      llr_bits <= 3'd0;
+      llr_sof <= 1'b0;
+    end else begin
+      llr_bits <= demod_bits;
+      llr_sof <= demod_sof;
+    end
   end
 
 endmodule
