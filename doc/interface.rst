@@ -91,7 +91,7 @@ axi_rresp[1:0]      out    OKAY (0) or SLVERR (2)
 
 The slave accepts a write when both axi_awvalid and axi_wvalid are high, raising axi_awready and axi_wready together for one cycle, and then holds axi_bvalid until axi_bready. A read is accepted with axi_arready for one cycle, and axi_rvalid follows in the next cycle and is held until axi_rready. One write and one read may be in progress at a time. A new write is not accepted while axi_bvalid is high, nor a new read while axi_rvalid is high.
 
-Where a read and a write of the same register are accepted in the same cycle, the read returns the value from before the write. An address outside the register map returns SLVERR, reads as zero and is not written. Byte lanes with axi_wstrb low are not written. A W1C bit whose lane is disabled is not cleared.
+Where a read and a write of the same register are accepted in the same cycle, the read returns the value from before the write. An address outside the register map returns SLVERR, reads as zero and is not written. A write to a read-only register returns OKAY and changes nothing. Byte lanes with axi_wstrb low are not written. A W1C bit whose lane is disabled is not cleared, and a CONTROL write requests a COMMIT only with lane 0 enabled.
 
 Scan
 ^^^^
