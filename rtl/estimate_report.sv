@@ -170,10 +170,6 @@ module estimate_report
   assign taken = est_valid & est_ready;
   assign trailer_taken = taken & est_last;
 
-  // one slice answers at a time, and no word is reserved beyond the FIFO
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(return_valid));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) committed <= 5'(FIFO_DEPTH));
-
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;

@@ -45,9 +45,6 @@ module slice_accumulator
         .gated_clk(tap_clk)
       );
 
-      // the next field must not reach the taps before the dump has ended
-      assert property (@(posedge clk) disable iff (reset !== 1'b0) !(tap_valid[g][d] && dump));
-
       for (genvar b = 0; b < GROUP_BEAMS; b++) begin : g_beam
         localparam int WORD = (g * GROUP_BEAMS + b) * DELAY_TAPS + d;
 

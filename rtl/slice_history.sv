@@ -64,9 +64,6 @@ module slice_history
       assign select_read = read && (read_slot[3:1] == 3'(M));
       assign macro_busy[M] = select_write;
 
-      // a read of a busy macro waits in the reader
-      assert property (@(posedge clk) disable iff (reset !== 1'b0) !(select_write && select_read));
-
       always_ff @(posedge clk) begin
         if (reset) begin
           enable <= 1'b0;

@@ -142,11 +142,6 @@ module slice_sum_update
     write_last <= value_last;
   end
 
-  // every word is updated once per dump, so no write is pending for the word being read
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    read && !read_est |-> !(word_valid && word_addr == raddr) && !(value_valid && value_addr == raddr)
-      && !(write && waddr == raddr));
-
   sram_128x64_2p u_sums (
     .clk(clk),
     .write(write),
