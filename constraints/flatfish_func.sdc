@@ -1,0 +1,12 @@
+set core_period 677.9
+set cfg_period 1355.8
+set scan_share 0.3
+source [file join [file dirname [info script]] flatfish_clocks.sdc]
+
+# functional mode: the scan enable is held low, so the scan muxes pass
+# functional data and the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] flatfish_ports.sdc]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,0 +1,7 @@
+# the reserved M7 tracks are blockages already, so M7 keeps a light
+# adjustment of its own
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.1}
+set setup_margin 0
+set hold_margin 5
+set route_iterations 64
+set slvt_margin 30

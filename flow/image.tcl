@@ -1,0 +1,15 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/$::env(STAGE).def
+
+# cells and macros over the M6 straps, without signal wires
+save_image -width 1600 \
+  -display_option {Layers/M1 false} \
+  -display_option {Layers/M2 false} \
+  -display_option {Layers/M3 false} \
+  -display_option {Layers/M4 false} \
+  -display_option {Layers/M5 false} \
+  -display_option {Nets/Signal false} \
+  $::env(IMAGE)

@@ -1,0 +1,46 @@
+import sys
+
+import klayout.db as db
+
+# arguments: DEF, output GDS, KLayout technology, then LEF files and cell GDS
+# files in any order
+def_file, gds_file, tech_file = sys.argv[1:4]
+lef_files = [name for name in sys.argv[4:] if name.endswith(".lef")]
+cell_gds_files = [name for name in sys.argv[4:] if name.endswith(".gds")]
+
+technology = db.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+# absolute LEF paths, so that the vias survive wherever the DEF lies
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.macro_resolution_mode = 1
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# standard cells come from the kit's GDS. The fake SRAMs have none and keep
+# the pins and outline of their LEF, and the vias of the DEF are built cells.
+library_cells = {}
+for name in cell_gds_files:
+    library = db.Layout()
+    library.read(name)
+    for cell in library.each_cell():
+        library_cells.setdefault(cell.name, (library, cell))
+
+missing = []
+for cell in list(layout.each_cell()):
+    if cell.cell_index() == top.cell_index():
+        continue
+    if cell.name in library_cells:
+        library, source = library_cells[cell.name]
+        cell.clear()
+        cell.copy_tree(source)
+    elif not cell.name.startswith(("fake", "VIA_")):
+        missing.append(cell.name)
+
+if missing:
+    sys.exit("merge_gds: no GDS for " + " ".join(sorted(set(missing))))
+
+layout.write(gds_file)
+print(f"merge_gds: wrote {gds_file} with {len(library_cells)} library cells offered")

@@ -1,0 +1,28 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage groute
+source $::env(LEVEL_DIR)/route.tcl
+load_clocked_constraints
+run_hook route_start
+
+# fill
+# fill and decap go in before detailed routing, so that the router sees them
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -via_in_pin_bottom_layer $via_in_pin_bottom -via_in_pin_top_layer $via_in_pin_top \
+  -droute_end_iter $route_iterations -verbose 1
+
+run_hook route_end
+save_stage route
+
+# the database is written first, because extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route.spef
+read_spef $results/route.spef
+report_stage route

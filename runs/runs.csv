@@ -1,0 +1,28 @@
+level,run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,slvt_share,date,commit
+corr_slice,slice-place-1,place,-5.8,-28.4,-11.4,,,6689.8,47368,0.125,2026-12-21,8d844af
+corr_slice,slice-cts-0,cts,-51.2,-23121.2,2.8,,,6758.1,47003,0.082,2026-12-21,8d844af
+corr_slice,slice-place-2,place,21.2,0.0,-11.7,,,6539.1,44984,0.101,2026-12-21,8d844af
+corr_slice,slice-cts-0b,cts,12.0,0.0,5.2,,,6736.5,46689,0.096,2026-12-21,8d844af
+demod,demod-place-1,place,-2.8,-75.6,-10.4,,,8555.3,62446,0.477,2026-12-21,8d844af
+demod,demod-place-2,place,-141.7,-159288.9,-10.9,,,8458.5,61499,0.038,2026-12-21,8d844af
+demod,demod-place-3,place,6.7,0.0,-10.1,,,8581.3,62120,0.393,2026-12-21,8d844af
+demod,demod-place-4,place,-39.7,-14034.9,-1.4,,,8779.7,62889,0.328,2026-12-21,8d844af
+demod,demod-cts-0,cts,-88.3,-66318.1,0.5,,,9167.1,64609,0.217,2026-12-21,12270aa
+demod,demod-place-5,place,4.0,0.0,-9.5,,,9481.7,64286,0.239,2026-12-21,ce6f029
+corr_slice,slice-cts-1,cts,9.9,0.0,5.3,,,6736.9,46662,0.078,2026-12-21,12270aa
+corr_slice,slice-groute-1,groute,12.5,0.0,7.7,1,,6843.8,47661,0.142,2026-12-21,6746191
+corr_slice,slice-final-1,final,25.1,0.0,7.3,1,0,6843.8,47661,0.142,2026-12-21,ce6f029
+corr_slice,slice-final-2,final,12.4,0.0,2.8,2,0,6834.5,47830,0.091,2026-12-21,ce6f029
+demod,demod-cts-1,cts,0.0,0.0,2.2,,,9762.8,66741,0.237,2026-12-21,ce6f029
+demod,demod-groute-1,groute,6.3,0.0,6.3,16,,9966.3,68685,0.209,2026-12-21,ce6f029
+demod,demod-final-1,final,5.0,0.0,5.9,16,0,9966.3,68685,0.209,2026-12-21,ce6f029
+corr_slice,slice-final-3,final,12.4,0.0,2.8,2,0,6834.5,47830,0.091,2026-12-21,41faade
+demod,demod-final-2,final,6.7,0.0,5.5,0,0,10524.3,70804,0.177,2026-12-21,32786bf
+demod,demod-final-3,final,7.1,0.0,5.6,1,0,10565.0,71147,0.173,2026-12-21,32786bf
+demod,demod-final-4,final,7.1,0.0,5.6,1,0,10565.0,71147,0.173,2026-12-21,32786bf
+demod,demod-final-5,final,10.4,0.0,5.7,1,0,10579.0,70932,0.194,2026-12-21,32786bf
+corr_slice,slice-final-4,final,32.3,0.0,3.6,1,0,6863.9,47481,0.176,2026-12-21,5847769
+flatfish,top-place-1,place,-99.1,-243.0,8.5,,,3502.8,20147,0.096,2026-12-21,
+flatfish,top-cts-1,cts,-91.2,-2072.9,-151.9,,,4067.9,25370,0.066,2026-12-21,
+flatfish,top-groute-1,groute,,,,4673,,,,,2026-12-21,
+flatfish,top-final-1,final,14.4,0.0,4.9,64,0,3886.6,23332,0.168,2026-12-21,5847769

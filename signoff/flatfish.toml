@@ -1,0 +1,91 @@
+include = ["signoff/flatfish.limits.toml", "signoff/flatfish_sources.toml"]
+design = "design.json"
+
+# cfg_clk is divided from core_clk outside the block with its rising edges
+# aligned, and the SDC times the two together
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/flatfish/synth.v"
+def = "build/flatfish/final.def"
+gds = "build/flatfish/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/flatfish_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flatfish_shift.sdc"]
+
+# scan ports, which the specification gives no budget
+[[timing.port]]
+name = "scan_en"
+input_pct = [0, 10]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+# functional ports keep their budgets while the chains shift
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously by the SoC, each reset passes a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while the chains shift, and the synchronizer stages are scan cells"
+
+[[macro]]
+name = "corr_slice"
+lef = "build/corr_slice/views/corr_slice.lef"
+gds = "build/corr_slice/final.gds"
+lib = { slow = "build/corr_slice/views/corr_slice_SS.lib", typical = "build/corr_slice/views/corr_slice_TT.lib", fast = "build/corr_slice/views/corr_slice_FF.lib" }
+
+[[macro]]
+name = "demod"
+lef = "build/demod/views/demod.lef"
+gds = "build/demod/final.gds"
+lib = { slow = "build/demod/views/demod_SS.lib", typical = "build/demod/views/demod_TT.lib", fast = "build/demod/views/demod_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains are stitched after the first global placement"
