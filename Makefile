@@ -133,7 +133,7 @@ $$($(1)_B)/place.odb: $$($(1)_B)/place.stamp
 
 # clock tree
 $$($(1)_B)/cts.stamp: $$($(1)_B)/place.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $$($(1)_SDC_ALL) flow/common.tcl flow/vt_limit.tcl flow/cts.tcl flow/macro_clock.tcl flow/$(1)/cts.tcl,)
+	$$(call stamp,$$(filter-out FORCE,$$^) $$($(1)_SDC_ALL) flow/common.tcl flow/vt_limit.tcl flow/cts.tcl flow/macro_clock.tcl flow/$(1)/cts.tcl $$(wildcard flow/$(1)/clock_balance.tcl),)
 
 $$($(1)_B)/cts.odb: $$($(1)_B)/cts.stamp
 	@echo "cts of $(1)"

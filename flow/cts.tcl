@@ -15,6 +15,9 @@ detach_macro_clocks
 clock_tree_synthesis {*}$cts_options
 load_clocked_constraints
 attach_macro_clocks
+if {[file exists $::env(LEVEL_DIR)/clock_balance.tcl]} {
+  source $::env(LEVEL_DIR)/clock_balance.tcl
+}
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt

@@ -5,7 +5,11 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(RESULTS_DIR)/$::env(STAGE).def
 
 # cells and macros over the M6 straps, without signal wires
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
   -display_option {Layers/M3 false} \

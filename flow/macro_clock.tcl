@@ -8,10 +8,25 @@
 # Buffers and nets take different names, because a netlist reader refuses a
 # cell that has the name of a net.
 
+# only the masters in macro_clock_masters take the branch, so that a top's
+# hardened partitions stay on the tree that the top balances to their views
+proc early_macro {inst} {
+  if {![info exists ::macro_clock_masters]} {
+    return 0
+  }
+  set name [[$inst getMaster] getName]
+  foreach pattern $::macro_clock_masters {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc macro_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![early_macro $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -27,14 +42,19 @@ proc macro_clock_pins {} {
 
 proc detach_macro_clocks {} {
   set block [ord::get_db_block]
+  set pins [macro_clock_pins]
+  if {[llength $pins] == 0} {
+    return 0
+  }
   set parked [odb::dbNet_create $block macro_clock_parked]
   set count 0
-  foreach iterm [macro_clock_pins] {
+  foreach iterm $pins {
     $iterm disconnect
     $iterm connect $parked
     incr count
   }
   puts "macro clock: $count macro clock pins taken off $::macro_clock_source"
+  return $count
 }
 
 proc pin_arrival {iterm} {
@@ -49,6 +69,9 @@ proc place_near {inst x y} {
 
 proc attach_macro_clocks {} {
   set block [ord::get_db_block]
+  if {[$block findNet macro_clock_parked] eq "NULL"} {
+    return
+  }
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set parked [$block findNet macro_clock_parked]
@@ -159,7 +182,7 @@ proc attach_macro_clocks {} {
 proc macro_clock_pins_on {block} {
   set pins {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![early_macro $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {

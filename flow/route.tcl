@@ -14,7 +14,6 @@ check_placement -verbose
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -via_in_pin_bottom_layer $via_in_pin_bottom -via_in_pin_top_layer $via_in_pin_top \
   -droute_end_iter $route_iterations -verbose 1
 
 run_hook route_end

@@ -33,12 +33,8 @@ Equivalence
 -----------
 
 Both final netlists are equivalent to their RTL, in two proofs that each
-exited with 0::
-
-  Verdict: EQUIVALENT (exit 0): ... mode settled, with registers free (not paired one to one), assuming coarse_cells: true
-  Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming inputs held at constants: scan_en=0; control_rule: off
-
-The first proof compares the RTL with the synthesized netlist. It pairs
+passed (``make lec-LEVEL``). The tools folder's README holds the verdict
+lines. The first proof compares the RTL with the synthesized netlist. It pairs
 registers by function, because synthesis names some registers after a wire
 that copies them. The second compares that netlist with the final one,
 register by register, with the chains held by scan_en at 0. Its control rule
@@ -52,11 +48,15 @@ Not run or unchecked
   slice-final-3 (setup slack 20.7 ps, hold slack 7.9 ps, over both modes and
   every corner). They have not run on the demod or on these final layouts,
   and IR drop, power, LVS and antennas are unchecked on both.
+- Sign-off's drc and parasitics checks ran on these layouts. Parasitics pass
+  on both. DRC passes on the demod in the 45 windows that it sampled, and
+  fails on the slice with 100 M4 width and spacing markers at the history
+  macros' pins (see Macro pins on the routing tracks), which is open.
 - The fake SRAMs have no GDS in the kit. The merged GDS keeps their LEF pins
   and outline.
-- The fast RVT Liberty names the XOR and XNOR arcs differently from the slow
-  one, so the flow, which loads both corners in one session, drops four such
-  arcs at FF (STA-1122). Sign-off times each corner alone.
+- The fast RVT Liberty groups the arcs of four XOR and XNOR cells otherwise
+  than the slow one, so the flow, which loads both corners in one session,
+  drops those arcs at FF. Sign-off times each corner alone.
 - Every timing figure that passes a macro rests on its typical view with the
   10% derate and is an estimate.
 - The sum macro is clocked only 15 ps ahead of the slice's registers, against

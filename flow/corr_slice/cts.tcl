@@ -6,6 +6,7 @@ set cts_max_skew 30
 set hold_margin 5
 set setup_margin 0
 set macro_clock_source core_clk
+set macro_clock_masters {fakeram_* fakeregfile_*}
 set macro_clock_chain_buffer BUFx12_ASAP7_75t_L
 set macro_clock_driver_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_leaf_buffer BUFx12_ASAP7_75t_L

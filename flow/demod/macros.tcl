@@ -18,9 +18,8 @@ proc macros_of {master_name} {
 
 # the macros' pins are 0.024 um squares on M4 along one edge, so a macro
 # stands where its pin centres meet the M4 rows and the M5 columns of
-# tracks (pitch 0.048, offsets 0.012). Off those the router left jogs at the
-# pins that break the deck's M4 width and spacing rules. A y on a multiple of
-# 2.16 um is on both the tracks and the rows.
+# tracks (pitch 0.048, offsets 0.012), and the router reaches them without
+# jogs. A y on a multiple of 2.16 um is on both the tracks and the rows.
 proc on_pin_tracks {x y width height orient} {
   set pitch 0.048
   set centre [expr {$orient eq "MY" ? $width - 0.012 : 0.012}]
