@@ -44,7 +44,7 @@ First review
      - A tied est_spare leaves the top's register behind it untimed in the base, so it is first timed in the ECO, where only the slice may change
      - medium
      - est_spare comes from a kept register beside its pin, holding 0 in the base
-     - base sign-off of the top with no unconstrained endpoint
+     - the early sign-off of the top (constrained check) passes; the whole run of the top is not made yet
    * - R7
      - Resets reach the ports several cycles late, so BVALID stays high in reset and early credits are dropped
      - medium
@@ -64,7 +64,7 @@ First review
      - Partition clock insertion of 150 ps cannot be met with the pin at a corner, 280 um from the far history macros
      - medium
      - Clock pin at the middle of the band-facing edge, insertion about 200 ps, macros clocked early from the trunk, 20 ps hold margin at partition inputs
-     - clock tree runs at each level; flat timing at the fast corner
+     - clock tree runs at each level (runs/partitions_routed.rst); flat timing at the fast corner is not run yet
    * - R11
      - A 65 ps clock-to-output leaves too little for the carrier loop at a real load and clock slew
      - low
@@ -97,12 +97,12 @@ Second review
      - Synchronous reset misses registers behind closed clock gates, so the NCO keeps a stale frequency after a reset during a pause
      - medium
      - Every clock gate that drives reset registers is enabled while its reset is asserted
-     - core_reset after the symbol stream has stopped; four-state simulation
+     - every demod stage gate is enabled by reset (rtl/demod_carrier_loop.sv, rtl/demod_equalizer.sv); a directed run that resets the core after the stream has stopped is not built yet
    * - S4
      - The ECO's clamp has no time left in a base that uses the whole flop-to-macro path
      - medium
      - The adder's output is registered before the macro write, so the clamp gets a stage of its own
-     - placed timing of the sum update at SS in the base; ECO timing
+     - placed and routed timing of the sum update at SS in the base (corr_slice met); the ECO is not built yet
    * - S5
      - Gating handshake outputs with the raw reset changes them asynchronously inside a receiver's setup window
      - medium

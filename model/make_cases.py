@@ -22,6 +22,11 @@ RESET_EXIT = 3
 DUMP_CYCLES = model.SLICE_WORDS + 16
 REPORT_CYCLES = model.REPORT_WORDS + 2 + 16
 
+# address bit 15 of a HIST_ADDR write in regs.hex: issue it while the previous history read is still open
+RESTART_FLAG = 0x8000
+# a HIST_ADDR write, the polls of HIST_DONE and the two data reads, with room for late AXI responses
+HISTORY_READ_CYCLES = 64
+
 LLR_SEPARATOR = "E" * 10
 EST_SEPARATOR = "E" * 17
 
@@ -200,7 +205,8 @@ class Case:
             "events.hex": [f"{c:08X}{code:02X}{arg:06X}" for c, code, arg in sorted(self.events)] + ["F" * 16],
             "llr.hex": llr + ["F" * 10],
             "est.hex": est + ["F" * 17],
-            "meta.hex": [f"{STIMULUS_START:08X}", f"{self.run_on:08X}", f"{self.flags:08X}", "F" * 8],
+            "meta.hex": [f"{STIMULUS_START:08X}", f"{self.run_on:08X}", f"{self.flags:08X}"]
+                        + [f"{value:08X}" for value in end_status(cores[-1])] + ["F" * 8],
         }
         if self.hist is not None:
             files["hist.hex"] = self.hist + ["F" * 16]
@@ -210,10 +216,35 @@ class Case:
         return folder, files
 
 
+def end_status(core):
+    # FREQ (24 bits), SUPERFRAMES and the LOCKED and NEWEST_SLOT bits of STATUS once the run has ended
+    newest = (core.slot - 1) % model.HISTORY_SLOTS if core.fields_done else 0
+    return [core.demod.stat_freq & model.MASK24, core.superframes, int(core.locked) | newest << 4]
+
+
 def base_settings(**changes):
     values = dict(CASE_FORMAT)
     values.update(changes)
     return model.Settings(**values)
+
+
+# tap values drawn across the range, so that the multipliers see most digit patterns of every tap,
+# where the main tap may saturate the equalizer output
+def random_taps(rng):
+    taps = []
+    for d in range(model.DELAY_TAPS):
+        limit = 2047 if d == 0 else 1024 if d == 1 else 512
+        taps.append(tuple(int(value) for value in rng.integers(-limit, limit + 1, size=2)))
+    return tuple(taps)
+
+
+def sync_metric(case, superframe):
+    # metric at the check of one superframe's SOSF, from the received symbols
+    sync = model.SuperframeSync()
+    start = case.starts[superframe]
+    for index in range(start, start + model.SOSF_LEN):
+        sync.push(int(case.re[index]), int(case.im[index]))
+    return sync.metric(case.tx_settings[superframe].ref_seed)
 
 
 def quarter_turn_frequency(settings):
@@ -224,7 +255,7 @@ def case_workload():
     taps = (0.92 * np.exp(0.3j), 0.18 * np.exp(-1.1j), 0.06 * np.exp(2.0j))
     settings = base_settings(ref_seed=0x2A5C1, payload_seed=0x1D0F3, modulation=model.APSK64,
                              llr_shift=4, eq_taps=ch.equalizer_taps(taps))
-    link = ch.Channel(taps={0: taps}, phase_deg=3.0, frequency=1e-6, noise=10.0)
+    link = ch.Channel(taps={0: taps}, phase_deg=3.0, frequency=1e-6, noise=50.0)
     case = Case("workload", settings, 8, link, seed=101)
     case.generate()
     core = case.run_model()
@@ -284,12 +315,13 @@ def case_core_reset():
 
 
 def case_cfg_reset():
+    rng = np.random.default_rng(405)
     settings = base_settings(ref_seed=0x33333, payload_seed=0x0ACE1, modulation=model.QPSK,
-                             llr_shift=10)
+                             llr_shift=10, ramp_en=False, eq_taps=random_taps(rng))
     link = ch.Channel(taps={0: (1.0,)}, phase_deg=12.0, frequency=2e-6, noise=14.0)
     case = Case("cfg_reset", settings, 7, link, seed=404)
     cancelled = settings.with_changes(modulation=model.PSK8, llr_shift=8)
-    changed = settings.with_changes(modulation=model.APSK16, llr_shift=7)
+    changed = settings.with_changes(modulation=model.APSK16, llr_shift=7, eq_taps=random_taps(rng))
     case.switch(5, changed)
     case.generate()
 
@@ -416,7 +448,7 @@ def case_commit_buffer():
 
 def case_est_stall():
     settings = base_settings(ref_seed=0x2B2B2, payload_seed=0x11111, modulation=model.QPSK,
-                             llr_shift=10)
+                             llr_shift=10, eq_taps=random_taps(np.random.default_rng(708)))
     link = ch.Channel(taps={0: (0.9, -0.15j)}, phase_deg=25.0, noise=14.0)
     case = Case("est_stall", settings, 6, link, seed=707)
     case.generate()
@@ -435,10 +467,12 @@ def case_est_stall():
 
 
 def case_lock():
-    settings = base_settings(data_len=500, ref_seed=0x3F00F, payload_seed=0x0F0F0,
+    settings = base_settings(data_len=500, ref_seed=0x3F00D, payload_seed=0x0F0F0,
                              modulation=model.PSK8, llr_shift=8, sync_miss_limit=2)
     link = ch.Channel(taps={0: (1.0,)}, phase_deg=-15.0, frequency=1e-6, noise=15.0)
-    corrupt = {2: 110, 4: 110, 5: 110}
+    # each inverted SOSF symbol takes 4 from the metric of 540, so 35 leave exactly the threshold of 400,
+    # which must pass, and 36 leave 396, which must miss
+    corrupt = {2: 110, 3: 35, 4: 36, 5: 110}
     case = Case("lock", settings, 9, link, seed=808, idle=0.01, corrupt=corrupt, run_on=1500)
     case.generate()
     core = case.run_model()
@@ -455,8 +489,12 @@ def case_lock():
             superframe = int(np.searchsorted(case.starts, index, side="right")) - 1
             check = case.cycle_of[case.starts[superframe + 1] + model.SOSF_LEN - 1]
             assert case.cycle_of[index] + DUMP_CYCLES + REPORT_CYCLES + 50 < check
+    metrics = [sync_metric(case, superframe) for superframe in (3, 4)]
+    assert metrics == [settings.sync_threshold, settings.sync_threshold - 4], metrics
     assert model.STICKY_LOCK_LOST in core.sticky
     case.expect_sticky(int(case.cycle_of[unlock[0]]) + 300, model.STICKY_LOCK_LOST)
+    case.notes.append(f"header metrics {metrics[0]} and {metrics[1]} in superframes 3 and 4 against the "
+                      f"threshold {settings.sync_threshold}")
     case.notes.append(f"SOSF corrupted in superframes {sorted(corrupt)} of the stream: misses at "
                       f"{[i for i, e in events if e == 'miss']}, lock lost at stream symbol {unlock[0]} "
                       f"and regained at {relock[-1]}")
@@ -465,7 +503,8 @@ def case_lock():
 
 def case_wrap():
     settings = base_settings(data_len=model.MIN_DATA_LEN, periods=66, ref_seed=0x15555,
-                             payload_seed=0x2AAAA, modulation=model.QPSK, llr_shift=10, sum_shift=0)
+                             payload_seed=0x2AAAA, modulation=model.QPSK, llr_shift=10, sum_shift=0,
+                             eq_taps=random_taps(np.random.default_rng(910)))
     link = ch.Channel(taps={0: (1.0,)}, phase_deg=-90.0, noise=5.0)
     case = Case("wrap", settings, 2, link, seed=909, pilot_radius=2040 * np.sqrt(2), run_on=1200)
     case.generate()
@@ -485,7 +524,9 @@ def case_wrap():
 
 
 def case_ambiguity():
-    settings = base_settings(ref_seed=0x0C0DE, payload_seed=0x1BEEF, modulation=model.APSK16,
+    # the SOSF alone as header, with the report window at its minimum
+    settings = base_settings(header_len=model.SOSF_LEN, data_len=model.MIN_REPORT_WINDOW - model.SOSF_LEN,
+                             ref_seed=0x0C0DE, payload_seed=0x1BEEF, modulation=model.APSK16,
                              llr_shift=7, ambig_en=True)
     link = ch.Channel(taps={0: (1.0,)}, phase_deg=100.0, noise=14.0)
     case = Case("ambiguity", settings, 6, link, seed=1010)
@@ -501,9 +542,11 @@ def case_history():
                              modulation=model.APSK32, llr_shift=5)
     link_taps = {0: (1.0, 0.2 * np.exp(0.5j)), 9: (0.3j, 0.1), 30: (-0.25, 0.05j),
                  51: (0.2 * np.exp(2j),)}
-    settings = settings.with_changes(eq_taps=ch.equalizer_taps(link_taps[0]))
+    settings = settings.with_changes(eq_taps=random_taps(np.random.default_rng(1113)))
     link = ch.Channel(taps=link_taps, phase_deg=5.0, noise=12.0)
-    case = Case("history", settings, 4, link, seed=1111, idle=0.02)
+    # the run goes on through the reads of every macro after the last field
+    sweep = 2 * model.SLICES * (model.HISTORY_SLOTS // 2) * HISTORY_READ_CYCLES
+    case = Case("history", settings, 4, link, seed=1111, idle=0.02, run_on=sweep + 400)
     case.generate()
     core = case.run_model()
     fields = core.fields
@@ -527,10 +570,32 @@ def case_history():
         (15, field_end(3, 5) + 200),
         (6, field_end(3, 6) + 40),
     ]
-    lines = []
+    reads = []
     for slot, cycle in sorted(plan, key=lambda item: item[1]):
         slice_index = int(rng.integers(0, model.SLICES))
         word = int(rng.integers(0, model.SLICE_WORDS))
+        reads.append((cycle, slice_index, slot, word, False))
+
+    # a read that waits behind the dump of its own field is restarted at a slot of an idle macro,
+    # and only the second address is answered
+    restarted = next(r for r in fields if r.superframe == 3 and r.period == 4)
+    first = field_end(3, 4) + 40
+    reads.append((first, int(rng.integers(0, model.SLICES)), restarted.slot, 0, False))
+    reads.append((first + 40, int(rng.integers(0, model.SLICES)), (restarted.slot + 8) % model.HISTORY_SLOTS,
+                  int(rng.integers(0, model.SLICE_WORDS)), True))
+
+    # after the last field, word 0 of the even slot of every macro, whose address bits are all zero,
+    # and a random word of the odd slot, which was written after the even one
+    cycle = case.end_cycle + 100
+    for slice_index in range(model.SLICES):
+        for macro in range(model.HISTORY_SLOTS // 2):
+            reads.append((cycle, slice_index, 2 * macro, 0, False))
+            reads.append((cycle + HISTORY_READ_CYCLES, slice_index, 2 * macro + 1,
+                          int(rng.integers(0, model.SLICE_WORDS)), False))
+            cycle += 2 * HISTORY_READ_CYCLES
+
+    lines = []
+    for cycle, slice_index, slot, word, restart in sorted(reads, key=lambda item: item[0]):
         value = core.history_value(slice_index, slot, word, case.index_at(cycle))
         assert value is not None, f"history: slot {slot} not yet written at cycle {cycle}"
         re, im, record = value
@@ -543,12 +608,13 @@ def case_history():
             rewrite = int(case.cycle_of[later[0].end_index])
             assert rewrite > cycle + wait + 300, f"history: slot {slot} rewritten too soon"
         address = word | slot << 7 | slice_index << 12
-        case.writes.append((cycle, model.REG_HIST_ADDR, address))
+        case.writes.append((cycle, model.REG_HIST_ADDR | (RESTART_FLAG if restart else 0), address))
         case.hist_reads.append((slice_index, slot, word, re, im, record.number))
         line = slice_index << 62 | slot << 58 | word << 51 | (im & 0x7FFFF) << 19 | (re & 0x7FFFF)
         lines.append(f"{line:016X}")
-    case.notes.append("history reads of slots " + ", ".join(
-        f"{slot} (field {number})" for _, slot, _, _, _, number in case.hist_reads))
+    case.notes.append(f"{len(reads)} history reads, {len(plan) + 2} while fields are written, "
+                      f"the read of slot {restarted.slot} at cycle {first} restarted 40 cycles later, "
+                      f"and two of every macro after the last field")
     case.hist = lines
     return case, [core]
 

@@ -4,8 +4,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 config=${SIGNOFF_CONFIG:-signoff/flatfish.toml}
-work=build/tb
-threads=3
+work=${BENCH_WORK:-build/tb}
+threads=${BENCH_THREADS:-3}
 mkdir -p "$work/runs"
 
 # file lists, include folders, runs and the first clock's period

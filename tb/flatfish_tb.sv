@@ -269,7 +269,8 @@ module flatfish_tb;
     while (est_total < EST_DEPTH && est_mem[est_total] !== EST_END) est_total++;
     if (regs_total == REGS_DEPTH || symbol_total == SYMBOL_DEPTH || event_total == EVENT_DEPTH
         || llr_total == LLR_DEPTH || est_total == EST_DEPTH || meta_mem[0] === {32{1'b1}}
-        || meta_mem[1] === {32{1'b1}} || meta_mem[2] === {32{1'b1}}) begin
+        || meta_mem[1] === {32{1'b1}} || meta_mem[2] === {32{1'b1}} || meta_mem[3] === {32{1'b1}}
+        || meta_mem[4] === {32{1'b1}} || meta_mem[5] === {32{1'b1}}) begin
       $display("ERROR: a file of %s has no end marker or is too long for the testbench", folder);
       $display("BENCH FAIL");
       $finish;
@@ -737,8 +738,8 @@ module flatfish_tb;
     mirror_write(address, data, strobe);
     if (!reg_mapped(address)) begin
       if (response != RESP_SLVERR) fail($sformatf("write of unmapped %h answered %0d", address, response));
-    end else if (reg_write_mask(address) != 0 || address[11:2] == REG_STICKY[11:2]) begin
-      if (response != RESP_OKAY) fail($sformatf("write of %h answered %0d", address, response));
+    end else if (response != RESP_OKAY) begin
+      fail($sformatf("write of %h answered %0d", address, response));
     end
   endtask
 
@@ -855,7 +856,8 @@ module flatfish_tb;
 
   // history reads: line n of hist.hex answers the n-th HIST_ADDR write
   int unsigned history_reads = 0;
-  bit history_busy = 1'b0;
+  int unsigned history_open = 0;
+  int unsigned history_restarts = 0;
 
   task automatic history_follow_up(input int unsigned index, input logic [31:0] address);
     logic [63:0] expected = hist_mem[index];
@@ -864,13 +866,19 @@ module flatfish_tb;
     bit seen;
     if (index >= hist_total) begin
       fail($sformatf("hist.hex has no line for HIST_ADDR write %0d", index));
-      history_busy = 1'b0;
+      history_open--;
       return;
     end
     if (expected[63:51] != {address[13:12], address[10:7], address[6:0]}) begin
       fail($sformatf("hist.hex line %0d is for another address than %h", index, address));
     end
     wait_for_bit(REG_STATUS, STATUS_HIST_DONE, 1'b1, 400, seen);
+
+    // a later HIST_ADDR write restarted this read, so only the later address is answered
+    if (index + 1 != history_reads) begin
+      history_open--;
+      return;
+    end
     if (!seen) begin
       fail($sformatf("HIST_DONE not set after HIST_ADDR %h", address));
     end else begin
@@ -881,7 +889,7 @@ module flatfish_tb;
                        address[6:0], value_i, value_q, 32'(signed'(expected[18:0])), 32'(signed'(expected[37:19]))));
       end
     end
-    history_busy = 1'b0;
+    history_open--;
   endtask
 
   // register writes of a case
@@ -961,6 +969,7 @@ module flatfish_tb;
       logic [11:0] address = line[43:32];
       logic [31:0] data = line[31:0];
       bit commit = address[11:2] == REG_CONTROL[11:2] && data[0];
+      bit restart = line[47];
       bit completed = 1'b0;
       logic [31:0] status = '0;
       logic [31:0] frames = '0;
@@ -975,7 +984,11 @@ module flatfish_tb;
       end
       while (cfg_tick_cycle < at) @(cfg_tick);
       if (address[11:2] == REG_HIST_ADDR[11:2]) begin
-        while (history_busy) @(cfg_tick);
+        if (restart) begin
+          if (history_open == 0) fail($sformatf("regs.hex line %0d restarts a history read that has ended", i));
+          history_restarts++;
+        end
+        while (history_open != 0 && !restart) @(cfg_tick);
         if (cfg_tick_cycle > at + 16) begin
           $display("note: HIST_ADDR write of regs.hex line %0d waited %0d cycles for the previous read", i,
                    cfg_tick_cycle - at);
@@ -992,7 +1005,7 @@ module flatfish_tb;
         automatic int unsigned index = history_reads;
         automatic logic [31:0] written = data;
         history_reads++;
-        history_busy = 1'b1;
+        history_open++;
         fork
           history_follow_up(index, written);
         join_none
@@ -1437,6 +1450,7 @@ module flatfish_tb;
                llr_received, llr_cuts, est_received, reports_received, reports_cut);
       $display("commits %0d (%0d pending while locked, %0d of them cancelled by a cfg reset), history reads %0d",
                commits, commits_pending, commits_cancelled, history_reads);
+      if (history_restarts != 0) $display("history reads restarted %0d", history_restarts);
     end
     if (total == 0 && case_loaded) begin
       $display("FIGURE symbols %0d", symbols_accepted);
@@ -1460,11 +1474,23 @@ module flatfish_tb;
     end
     if (frame_open) fail("a report was still being sent at the end of the run");
     if (events_done != event_total) fail($sformatf("%0d of %0d events had not run by the end", events_done, event_total));
-    while (history_busy) @(cfg_tick);
+    while (history_open != 0) @(cfg_tick);
     if (history_reads != hist_total) fail($sformatf("%0d history reads for %0d lines of hist.hex", history_reads, hist_total));
     read(REG_STICKY, value);
     if ((value & STICKY_BITS & ~sticky_named) != 0) begin
       fail($sformatf("STICKY reads %h at the end, with bits set that no event names", value));
+    end
+
+    // status of the model at the end
+    read(REG_STATUS, value);
+    if ((value & STATUS_END_MASK) !== meta_mem[5]) begin
+      fail($sformatf("STATUS reads %h at the end, expected %h in the bits %h", value, meta_mem[5], STATUS_END_MASK));
+    end
+    read(REG_SUPERFRAMES, value);
+    if (value !== meta_mem[4]) fail($sformatf("SUPERFRAMES reads %0d at the end, expected %0d", value, meta_mem[4]));
+    read(REG_FREQ, value);
+    if (value !== 32'(signed'(meta_mem[3][23:0]))) begin
+      fail($sformatf("FREQ reads %h at the end, expected %h", value, 32'(signed'(meta_mem[3][23:0]))));
     end
   endtask
 

@@ -35,6 +35,7 @@ package flatfish_tb_pkg;
   localparam int STATUS_LOCKED = 0;
   localparam int STATUS_COMMIT_PENDING = 1;
   localparam int STATUS_HIST_DONE = 2;
+  localparam logic [31:0] STATUS_END_MASK = 32'h0000_00F1;
   localparam int STICKY_FORMAT_ERROR = 0;
   localparam int STICKY_CREDIT_ERROR = 3;
   localparam logic [31:0] STICKY_BITS = 32'h0000_003F;
