@@ -247,7 +247,7 @@ ci:
 ci-signoff:
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
 

@@ -97,7 +97,7 @@ Second review
      - Synchronous reset misses registers behind closed clock gates, so the NCO keeps a stale frequency after a reset during a pause
      - medium
      - Every clock gate that drives reset registers is enabled while its reset is asserted
-     - every demod stage gate is enabled by reset (rtl/demod_carrier_loop.sv, rtl/demod_equalizer.sv); a directed run that resets the core after the stream has stopped is not built yet
+     - scripts/reset_gate_check: a reset while the stream is stopped clears the loop integrator (seen to fail with the reset term removed)
    * - S4
      - The ECO's clamp has no time left in a base that uses the whole flop-to-macro path
      - medium

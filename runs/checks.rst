@@ -1,13 +1,14 @@
 Project checks
 ==============
 
-The sign-off command does not measure every target of the specification. Five scripts under ``scripts/`` cover the rest: unknown control outputs after reset, the carrier loop's latency, scan shifting, clock insertion and skew, and flat timing across the hierarchy. Each runs from the repository root through a target of ``scripts/checks.mk``, writes under ``build/checks/`` and prints one line. A check that fails, or cannot run because a tool, file or report section is missing, a line cannot be parsed, or a tool crashes or times out, exits non-zero with a one-line reason. The simulator and timer commands come from ``tools/checks.mk`` (see ``tools/``).
+The sign-off command does not measure every target of the specification. Six scripts under ``scripts/`` cover the rest: unknown control outputs after reset, the carrier loop's latency, a reset that meets closed clock gates, scan shifting, clock insertion and skew, and flat timing across the hierarchy. Each runs from the repository root through a target of ``scripts/checks.mk``, writes under ``build/checks/`` and prints one line. A check that fails, or cannot run because a tool, file or report section is missing, a line cannot be parsed, or a tool crashes or times out, exits non-zero with a one-line reason. The simulator and timer commands come from ``tools/checks.mk`` (see ``tools/``).
 
 =========================  =========================  ==================================================
 Script                     Target                     Passes when
 =========================  =========================  ==================================================
 ``fourstate_check``        ``check-fourstate``        no control output of the top RTL is unknown from the cycle after reset ends
 ``loop_latency_check``     ``check-loop-latency``     an error reaches the derotator 9 cycles later through the proportional path and 10 through the integrator
+``reset_gate_check``       ``check-reset-gate``       the carrier loop's integrator is cleared by a reset that comes while no symbol arrives
 ``scan_shift_check``       ``check-scan-LEVEL``       every chain shifts a pattern through in exactly as many cycles as it has flops, and every scan flop is on a chain
 ``clock_report``           ``clock-report-LEVEL``     every register and macro clock pin is reached by a clock
 ``flat_timing``            ``flat-timing``            setup and hold slack are not negative in either mode at SS and FF
@@ -34,6 +35,11 @@ Carrier loop latency
 Each path is measured alone in a pair of its own. KP_SHIFT 0 with KI_SHIFT 23 opens only the proportional path, which must show the change at 24 + 9. KP_SHIFT 15 with KI_SHIFT 0 opens only the integrator, which must show it at 24 + 10, because the proportional share of 19 LSBs stays below the sine table's step of 2^15.
 
 The latency is counted in symbols. The demod's stages advance only when a symbol arrives, so idle cycles lengthen the loop in cycles by the same number.
+
+Reset with the clock gates closed
+---------------------------------
+
+``tests/reset_gate_tb.sv`` drives the demod RTL at its pins with 40 QPSK data symbols turned by 30 degrees, so the integrator leaves zero (0x0A87C8, shown on stat_freq by a marked symbol). The stream then stops for 60 cycles, so every stage's clock gate is closed, and ctl_reset is raised for 6 cycles. After it, a marked symbol must show an integrator of exactly zero. A copy of the RTL whose loop gates lacked the reset term, under ``build/checks/faults/reset_gate``, failed with ``reset_gate_check: FAIL the integrator kept xxxxxx through the reset``. The check looks at the integrator only, through stat_freq.
 
 Scan shift
 ----------

@@ -5,8 +5,8 @@ CHECK_PARTITIONS := corr_slice demod
 CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_TIMER="$(CHECK_TIMER)" \
   FLOW_HOME="$(FLOW_HOME)"
 
-.PHONY: checks check-fourstate check-loop-latency check-scan clock-report flat-timing
-checks: check-fourstate check-loop-latency check-scan clock-report flat-timing
+.PHONY: checks check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing
+checks: check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing
 
 # each check takes further options in a variable of its own, for example another case or output folder
 FOURSTATE_OPTIONS ?=
@@ -21,6 +21,9 @@ check-fourstate:
 
 check-loop-latency:
 	@$(CHECK_ENV) scripts/loop_latency_check $(LOOP_LATENCY_OPTIONS)
+
+check-reset-gate:
+	@$(CHECK_ENV) scripts/reset_gate_check
 
 # views
 CHECK_MACROS = $(sort $(MACROS_corr_slice) $(MACROS_demod))
