@@ -163,11 +163,13 @@ $$($(1)_B)/final.odb: $$($(1)_B)/final.stamp
 	@echo "final of $(1)"
 	@flow/locked.sh $$@ $$< env $$($(1)_ENV) STAGE=final $$(call place_and_route,flow/final.tcl,$$($(1)_B)/logs/final.log)
 
-$$($(1)_B)/final.gds: $$($(1)_B)/final.odb flow/merge_gds.py
+# a top takes its partitions' own GDS in place of their abstracts
+$$($(1)_B)/final.gds: $$($(1)_B)/final.odb flow/merge_gds.py $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/final.gds)
 	@echo "GDS merge of $(1)"
 	@flow/locked.sh $$@ $$< $(PYTHON_EXE) flow/merge_gds.py $$($(1)_B)/final.def $$@ \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(SC_LEF) \
 	  $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef) \
+	  $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b).lef $(BUILD)/$(b)/final.gds) \
 	  $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  > $$($(1)_B)/logs/merge_gds.log 2>&1
 

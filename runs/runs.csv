@@ -26,3 +26,5 @@ flatfish,top-place-1,place,-99.1,-243.0,8.5,,,3502.8,20147,0.096,2026-12-21,
 flatfish,top-cts-1,cts,-91.2,-2072.9,-151.9,,,4067.9,25370,0.066,2026-12-21,
 flatfish,top-groute-1,groute,,,,4673,,,,,2026-12-21,
 flatfish,top-final-1,final,14.4,0.0,4.9,64,0,3886.6,23332,0.168,2026-12-21,5847769
+flatfish,top-place-2,place,31.6,0.0,8.1,,,3437.9,18922,0.050,2026-12-21,9e7245d
+flatfish,top-final-2,final,9.0,0.0,5.3,143,0,3979.3,24231,0.041,2026-12-21,9e7245d

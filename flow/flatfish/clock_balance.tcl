@@ -43,8 +43,10 @@ estimate_parasitics -placement
 set target [mean_register_arrival core_clk]
 set head ""
 set length 0
+# buffers and nets take different names, because a netlist reader refuses a
+# cell that has the name of a net
 while {$length < $balance_max_chain} {
-  set buffer [odb::dbInst_create $block $chain_master cfg_clk_balance_$length]
+  set buffer [odb::dbInst_create $block $chain_master cfg_clk_balance_buffer_$length]
   if {$head eq ""} {
     [$buffer findITerm Y] connect $loads_net
   } else {
