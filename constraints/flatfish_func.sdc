@@ -10,3 +10,11 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] flatfish_ports.sdc]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# scan data
+# scan_en is held at 0, so every scan flop inside the partitions takes its
+# functional input, but their timing views cannot follow that case and still
+# time scan_in to the first flop of each chain. The partitions' equivalence
+# proofs, with scan_en at 0, show that scan_in reaches no register here, so
+# only setup is cut and hold stays timed.
+set_false_path -setup -from [get_ports {scan_in[*]}]

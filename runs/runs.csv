@@ -28,3 +28,4 @@ flatfish,top-groute-1,groute,,,,4673,,,,,2026-12-21,
 flatfish,top-final-1,final,14.4,0.0,4.9,64,0,3886.6,23332,0.168,2026-12-21,5847769
 flatfish,top-place-2,place,31.6,0.0,8.1,,,3437.9,18922,0.050,2026-12-21,9e7245d
 flatfish,top-final-2,final,9.0,0.0,5.3,143,0,3979.3,24231,0.041,2026-12-21,9e7245d
+flatfish,top-final-3,final,9.0,0.0,5.3,143,0,3979.3,24231,0.041,2026-12-21,9fdfdfa

@@ -52,17 +52,18 @@ modes = ["shift"]
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 
+# the interface ignores the byte offset of an AXI address, and no register
+# holds bits 31 to 28 of a write
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "the interface ignores address bits 1 and 0, and every register field lies in bits 27 to 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously by the SoC, each reset passes a two-stage synchronizer of its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while the chains shift, and the synchronizer stages are scan cells"
 
 [[macro]]
 name = "corr_slice"
