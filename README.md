@@ -4,42 +4,47 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 ![flatfish, routed](doc/images/flatfish.png)
 
-The picture is the routed top level of run top-final-1: the four slices (R0, MY, MX, R180), the demod on the east side, the band across the middle and the channels between them. The partitions are shown as their abstracts. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-4 and demod-final-5. All three are drawn by `make image-LEVEL` (flow/image.tcl).
+The picture is the routed top level of run top-final-3: the four slices (R0, MY, MX, R180), the demod on the east side, the band across the middle and the channels between them, with the partitions shown as their abstracts. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-4 and demod-final-5. All three are drawn by flow/image.tcl (`make image-LEVEL`).
 
-**Status: not signed off.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. No level has a SIGNOFF PASS yet: the whole sign-off run of corr_slice failed ten checks, most of them on one naming fault of the flow's macro clock buffers, and the demod and the top have had no whole run. signoff/pending lists every known miss.
+**Status: not signed off.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. No level has a SIGNOFF PASS yet. The whole sign-off runs (runs/signoff_first.rst) gave corr_slice 24 passed checks with DRC failed at the history macros' pins, demod 26 passed checks with mutants one short of the bar, and the top three failures, whose fixes are committed but have not had a whole run. signoff/pending lists every known miss with its figure.
 
 ## Targets and results
 
-Figures are from the commit that this README comes with, unless a run is named. Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and the specification's uncertainties. A figure that passes an SRAM macro rests on its typical-only timing view with a 10% derate and is an estimate.
+Figures come from commit 36020e8 and the runs named. Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and the specification's uncertainties. "Sign-off" marks a figure of a whole `signoff run`, "flow" one of the flow's own report. A figure that passes an SRAM macro rests on its typical-only timing view with a 10% derate and is an estimate.
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
-| core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +20.7 ps (sign-off, slice-final-3) | +10.4 ps (flow, demod-final-5) | +14.4 ps (flow, top-final-1) |
-| hold, FF | 8 ps uncertainty | +7.9 ps (sign-off, slice-final-3) | +5.7 ps (flow) | +4.9 ps (flow) |
-| cfg_clk | 1355.8 ps, synchronous | not used | not used | met in the flow (top-final-1) |
-| Port budgets | sym_ 280, llr_ 300, est_ 340, axi_ 600 ps | half period each way | half period each way | constraints pass the early sign-off; whole run not made |
-| Carrier loop | at most 10 cycles | | 9 cycles (proportional), 10 (integral) | |
-| SLVT share | at most 35% | 17.6% | 19.4% | 16.8% |
-| Outline | 2:1, long side east-west | 187.92 x 112.32 um | 73.87 x 244.08 um | 505.98 x 252.99 um |
-| Starting utilization | 60% slice, 62% demod | 59.9% | 61.9% | band 32.9% (open) |
+| core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +39.8 ps (sign-off, slice-final-4) | +16.8 ps (sign-off, demod-final-5) | +9.0 ps (flow, top-final-3); sign-off -72.6 ps on scan_in in functional mode, since cut |
+| hold, FF | 8 ps uncertainty | +8.3 ps (sign-off) | +5.7 ps (sign-off) | +5.3 ps (flow) |
+| Placed setup, SS | -34 ps or better | +19.6 ps (placement of slice-final-4) | +17.1 ps (placement of demod-final-5) | +31.6 ps (top-place-2) |
+| cfg_clk | 1355.8 ps, synchronous | not used | not used | met in the flow |
+| Port budgets | sym_ 280, llr_ 300, est_ 340, axi_ 600 ps | half period each way | half period each way | early sign-off passes; slack of the whole run fails only on scan_in |
+| Carrier loop | at most 10 cycles | | 9 (proportional), 10 (integral), scripts/loop_latency_check | |
+| SLVT share | at most 35% | 17.6% | 19.4% | 4.1% |
+| Outline | 2:1, long side east-west | 187.92 x 112.32 um | 84.67 x 248.40 um | 505.98 x 252.99 um |
+| Starting utilization | 60% slice, 62% demod | 60.3% | 62.4% | band 32.9% (open) |
 | Channels | at most 12 um | | | 11.98 um |
 | Routing layers | M1 to M6, top M1 to M7 | M6 | M6 | M7, 0 shapes on 2,636 reserved tracks |
-| Static IR drop | 1.0% partition, 1.5% top | 1.05% (open) | not run | not run |
+| Static IR drop | 1.0% partition, 1.5% top | 1.05% (sign-off, open) | passes (sign-off) | run in progress |
 | Throughput | at least 1.4 Gbaud | | | 1.475 Gbaud (21,108 symbols in 21,108 cycles) |
-| Placed cells | about 272,000 in all | 47,481 | 70,932 | 23,332, so 284,178 in all |
+| Placed cells | about 272,000 in all | 47,481 | 70,932 | 24,231, so 285,087 in all |
+| Mutants | 85% of 30, 70% of 20 | pass | 25 of 30 (open) | 30 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | pass | pass | 100% and 100% |
 
-runs/runs.csv has every run, and the records beside it say what each one decided.
+runs/runs.csv has every run, and the records beside it say what each one decided. DELAY_TAPS is 8, set from the first synthesis (runs/synth_first.rst). The RTL has grown since, so the placed total is 4.8% over the planned 272,000.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the review table (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size with DELAY_TAPS = 8, the testbench (twelve runs, 13 s), synthesis, floorplans, power grids, scan stitching, clock trees and routing at every level, the partitions' LEF and Liberty views, and equivalence of both partitions' final netlists with their RTL.
+Closed: the specification and interface (doc/), the review table (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size, the testbench (twelve runs, 12 s, 100% line and branch coverage), synthesis, floorplans, power grids, scan stitching, clock trees and routing at every level with no router violation, the partitions' LEF and Liberty views, and equivalence of both partitions' final netlists with their RTL. The RTL is frozen at commit 36020e8: a later RTL change names the report, review case or failing test that calls for it.
 
 Open, each with its figure in signoff/pending:
 
-- corr_slice: the flow's macro clock buffers share a name with a net, so the sign-off netlist does not read back (gatesim, equivalence, structure, crossings, power, IR and parasitics fail on it), 134 M4 spacing and width markers at the pin corner, one hold buffer's slew, and IR drop of 1.05%.
-- demod and flatfish: mutants at 24 of 30 (85% needed), and no whole sign-off run yet.
-- flatfish: the common clock-tree step does not yet hold the top's clock balance, so `make` stops the top after the tree; the routed top came from a copy of that step. The band is at 32.9% utilization because the demod sets the die height.
-- Flat timing across the hierarchy, the scan shift simulation of the top and the runs/signoff.csv record have not run.
+- corr_slice: M4 spacing and width markers at the history macros' pins (DRC), one hold buffer's slew, IR drop of 1.05%.
+- demod: mutants at 25 of 30.
+- flatfish: a whole sign-off run with the committed fixes; the band at 32.9% utilization, because the demod sets the die height; 65 logic cells in the channel beside the demod.
+- Every level: the runs/signoff.csv record, written only by a whole run with --record.
+- Flat timing across the hierarchy, the scan shift simulation and the clock report of the top have not run.
+- The partitions' databases come from runs slice-final-4 and demod-final-5. The committed flow has changed since only in the clock step's hook for the top's cfg_clk balance, which does not act on a partition, and the partitions have not been rebuilt from it.
 
 ## Building
 
@@ -47,7 +52,7 @@ The flow needs the tools in tools/README.rst, the sign-off command `signoff`, Op
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (called by .ci/run): lock, design and bench at every level, the flow through detailed routing, the early sign-off, the floorplan check and equivalence, judged against signoff/pending |
+| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing, the early sign-off, the floorplan check and equivalence, judged against signoff/pending |
 | `make final-LEVEL` | synthesis to merged GDS of corr_slice, demod or flatfish |
 | `make views-LEVEL` | a partition's abstract LEF and Liberty at SS, TT and FF |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
