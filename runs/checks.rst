@@ -48,7 +48,7 @@ Scan shift
 
 ``tests/scan_shift_tb.sv`` then shifts a random stream through every chain at 10 ns with scan_en high, every clock port on the shift clock, resets inactive and all other inputs low. The cells are simulated with the kit's models from ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` without timing, and a copy of the netlist under ``build/checks/scan/`` names the RVT twin of every LVT and SLVT cell, because the kit has models for RVT cells only. The stream must reappear at scan_out after exactly the chain's flop count, with the chain's polarity.
 
-Only buffers and inverters are followed between chain elements, so a gate on scan_out (to hold it low in functional mode) would need the trace extended. Capture is not simulated.
+Only buffers, inverters and the top's scan_out gates (an AND with scan_en that holds each scan output low outside shift mode) are followed between chain elements. On the routed top (top-final-3) with the partitions' final netlists the nine chains of 4,663, 6,207, 4,662, 6,207, 4,663, 6,207, 4,662, 6,207 and 429 flops shift through. Capture is not simulated.
 
 Clock report
 ------------

@@ -1,6 +1,7 @@
 set scan_flop_pattern {^SDF[HL]x[0-9]+_ASAP7_75t_(R|L|SL)$}
 set buffer_pattern {^(BUFx[0-9a-z]+|HB[0-9]xp67|CKBUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$}
 set inverter_pattern {^(INVx[0-9a-z]+|INVxp[0-9]+|CKINVDCx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$}
+set and_pattern {^AND2x[0-9a-z]+_ASAP7_75t_(R|L|SL)$}
 
 # chains run from scan_in to scan_out at every level, and other ports that a chain net drives are
 # functional fanout
@@ -173,6 +174,14 @@ proc index_module {module} {
       set input [lindex [expression_bits $module [dict get $connections A]] 0]
       set output [lindex [expression_bits $module [dict get $connections Y]] 0]
       dict lappend loads $input [list gate $name $output $inverting]
+    } elseif {[regexp $::and_pattern $cell] && [string match scan_out_gate_* $name]} {
+      # the top holds each scan output low outside shift mode with an AND of scan_en,
+      # which the shift simulation then opens
+      set output [lindex [expression_bits $module [dict get $connections Y]] 0]
+      foreach pin {A B} {
+        set input [lindex [expression_bits $module [dict get $connections $pin]] 0]
+        dict lappend loads $input [list gate $name $output 0]
+      }
     } elseif {[info exists ::module_ports($cell)]} {
       set inner_flops [index_module $cell]
       incr flops $inner_flops
