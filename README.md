@@ -28,6 +28,8 @@ Figures come from commit 36020e8 and the runs named. Setup and hold are worst sl
 | Static IR drop | 1.0% partition, 1.5% top | 1.05% (sign-off, open) | passes (sign-off) | run in progress |
 | Throughput | at least 1.4 Gbaud | | | 1.475 Gbaud (21,108 symbols in 21,108 cycles) |
 | Placed cells | about 272,000 in all | 47,481 | 70,932 | 24,231, so 285,087 in all |
+| Clock insertion, SS | about 200 ps in a partition | 212 to 231 ps, skew 18 ps | 243 to 264 ps, skew 21 ps | 447 to 481 ps, skew 34 ps (runs/clock_tree.rst) |
+| Scan | full scan, 4 chains a partition, 8 + 1 at the top | 4 chains shift | 4 chains shift | 9 chains shift, 43,907 flops (scripts/scan_shift_check) |
 | Mutants | 85% of 30, 70% of 20 | pass | 25 of 30 (open) | 30 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | pass | pass | 100% and 100% |
 
@@ -43,7 +45,7 @@ Open, each with its figure in signoff/pending:
 - demod: mutants at 25 of 30.
 - flatfish: a whole sign-off run with the committed fixes; the band at 32.9% utilization, because the demod sets the die height; 65 logic cells in the channel beside the demod.
 - Every level: the runs/signoff.csv record, written only by a whole run with --record.
-- Flat timing across the hierarchy, the scan shift simulation and the clock report of the top have not run.
+- Flat timing across the hierarchy (runs/flat_timing.rst): hold -6.1 ps at FF inside the demod, which holds +5.7 ps alone, and setup -0.9 ps at SS from est_ready to the report's output clock gate.
 - The partitions' databases come from runs slice-final-4 and demod-final-5. The committed flow has changed since only in the clock step's hook for the top's cfg_clk balance, which does not act on a partition, and the partitions have not been rebuilt from it.
 
 ## Building
