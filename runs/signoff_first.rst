@@ -55,6 +55,13 @@ The run (19:01, on top-final-3) was still in progress when this record was writt
 
 The unread inputs are the AXI address bits that the interface ignores and write data bits that no register holds, and are now listed under [[allow]]. The crossing entry for shift mode matched nothing, because shift mode is not searched, and was removed. The setup miss runs from a top scan_in port into a partition's scan_in pin in functional mode. The partitions' timing views cannot follow scan_en held at 0, so the functional SDC now cuts setup from scan_in (hold stays timed), with the partitions' equivalence proofs at scan_en 0 as the proof that scan_in reaches no register in that mode. These three fixes passed the early sign-off of the top but have not had a whole run.
 
+Equivalence of the top then failed on the partitions' scan inputs::
+
+  FAIL  equiv        5 of 6 items passed
+          fail macros: 16 of 507 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], u_slice3/scan_in[1], ...
+
+The RTL ties each partition's scan_in pins to top scan_in ports, and the chain stitching at the top rewires them to the chain order, so the final netlist differs there. [[inserted]] takes only top-level ports, so the pins cannot be listed. The fix is in the design: concatenate the partitions' chains in the RTL, so that the synthesized netlist already holds those connections, and stitch only the top's own flops after them. It is listed in signoff/pending.
+
 Not run
 -------
 
