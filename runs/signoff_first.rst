@@ -60,7 +60,15 @@ Equivalence of the top then failed on the partitions' scan inputs::
   FAIL  equiv        5 of 6 items passed
           fail macros: 16 of 507 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], u_slice3/scan_in[1], ...
 
-The RTL ties each partition's scan_in pins to top scan_in ports, and the chain stitching at the top rewires them to the chain order, so the final netlist differs there. [[inserted]] takes only top-level ports, so the pins cannot be listed. The fix is in the design: concatenate the partitions' chains in the RTL, so that the synthesized netlist already holds those connections, and stitch only the top's own flops after them. It is listed in signoff/pending.
+The RTL ties each partition's scan_in pins to top scan_in ports, and the chain stitching at the top rewires them to the chain order, so the final netlist differs there. [[inserted]] takes only top-level ports, so the pins cannot be listed. The fix is in the design: concatenate the partitions' chains in the RTL, so that the synthesized netlist already holds those connections, and stitch only the top's own flops after them. It is listed in signoff/pending. The RTL comparison failed on the same 16 pins and left 457 registers' next states undecided (frame timer tags and the sync correlator's sign window among them), which has not been separated from that difference yet.
+
+Static IR drop at the top failed, with the SoC's feed points on the M7 straps::
+
+  FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 5.2735 % (at most 1.5), 33.2 mV at u_slice1 (302.304, 195.548)
+          fail drop/VSS: 6.2379 % (at most 1.5), 39.3 mV at u_slice1 (302.304, 195.164)
+
+The M7 straps are single 32 nm wires between reserved tracks, and the drop gathers where they reach the partitions' M6 pins. The top's grid needs more and wider paths down into the partitions. Mutants passed at the top.
 
 Not run
 -------
