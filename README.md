@@ -6,11 +6,11 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-3: the four slices (R0, MY, MX, R180), the demod on the east side, the band across the middle and the channels between them, with the partitions shown as their abstracts. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-4 and demod-final-5. All three are drawn by flow/image.tcl (`make image-LEVEL`).
 
-**Status: not signed off.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. No level has a SIGNOFF PASS yet. The whole sign-off runs (runs/signoff_first.rst) gave corr_slice 24 passed checks with DRC failed at the history macros' pins, demod 26 passed checks with mutants one short of the bar, and the top three failures, whose fixes are committed but have not had a whole run. signoff/pending lists every known miss with its figure.
+**Status: not signed off.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. No level has a SIGNOFF PASS yet. The whole sign-off runs (runs/signoff_first.rst) gave corr_slice 24 passed checks with DRC failing at the history macros' pins, demod 26 passed checks with mutants one short of the bar, and the top failures in equivalence on its rewired partition scan inputs and in static IR drop, besides three failures whose fixes are committed but have not had a whole run. signoff/pending lists every known miss with its figure.
 
 ## Targets and results
 
-Figures come from commit 36020e8 and the runs named. Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and the specification's uncertainties. "Sign-off" marks a figure of a whole `signoff run`, "flow" one of the flow's own report. A figure that passes an SRAM macro rests on its typical-only timing view with a 10% derate and is an estimate.
+Figures come from the runs named, on the RTL frozen at commit 36020e8. Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and the specification's uncertainties. "Sign-off" marks a figure of a whole `signoff run`, "flow" one of the flow's own report. A figure that passes an SRAM macro rests on its typical-only timing view with a 10% derate and is an estimate.
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
@@ -25,12 +25,12 @@ Figures come from commit 36020e8 and the runs named. Setup and hold are worst sl
 | Starting utilization | 60% slice, 62% demod | 60.3% | 62.4% | band 32.9% (open) |
 | Channels | at most 12 um | | | 11.98 um |
 | Routing layers | M1 to M6, top M1 to M7 | M6 | M6 | M7, 0 shapes on 2,636 reserved tracks |
-| Static IR drop | 1.0% partition, 1.5% top | 1.05% (sign-off, open) | passes (sign-off) | run in progress |
+| Static IR drop | 1.0% partition, 1.5% top | 1.05% (sign-off, open) | passes (sign-off) | 5.27% VDD, 6.24% VSS (sign-off, open) |
 | Throughput | at least 1.4 Gbaud | | | 1.475 Gbaud (21,108 symbols in 21,108 cycles) |
 | Placed cells | about 272,000 in all | 47,481 | 70,932 | 24,231, so 285,087 in all |
 | Clock insertion, SS | about 200 ps in a partition | 212 to 231 ps, skew 18 ps | 243 to 264 ps, skew 21 ps | 447 to 481 ps, skew 34 ps (runs/clock_tree.rst) |
 | Scan | full scan, 4 chains a partition, 8 + 1 at the top | 4 chains shift | 4 chains shift | 9 chains shift, 43,907 flops (scripts/scan_shift_check) |
-| Mutants | 85% of 30, 70% of 20 | pass | 25 of 30 (open) | 30 of 30, 19 of 20 |
+| Mutants | 85% of 30, 70% of 20 | pass | 25 of 30 (open) | pass |
 | Coverage | 90% of lines and branches | pass | pass | 100% and 100% |
 
 runs/runs.csv has every run, and the records beside it say what each one decided. DELAY_TAPS is 8, set from the first synthesis (runs/synth_first.rst). The RTL has grown since, so the placed total is 4.8% over the planned 272,000.
@@ -43,7 +43,7 @@ Open, each with its figure in signoff/pending:
 
 - corr_slice: M4 spacing and width markers at the history macros' pins (DRC), one hold buffer's slew, IR drop of 1.05%.
 - demod: mutants at 25 of 30.
-- flatfish: a whole sign-off run with the committed fixes; the band at 32.9% utilization, because the demod sets the die height; 65 logic cells in the channel beside the demod.
+- flatfish: equivalence and the RTL comparison on the 16 partition scan inputs that the chain stitching rewires (the fix is to concatenate the partitions' chains in the RTL); static IR drop of 5.3% and 6.2% against 1.5%, from single-width M7 straps; a whole sign-off run with the committed fixes for unread AXI bits, a crossing entry and the scan_in setup path; the band at 32.9% utilization, because the demod sets the die height; 65 logic cells in the channel beside the demod.
 - Every level: the runs/signoff.csv record, written only by a whole run with --record.
 - Flat timing across the hierarchy (runs/flat_timing.rst): hold -6.1 ps at FF inside the demod, which holds +5.7 ps alone, and setup -0.9 ps at SS from est_ready to the report's output clock gate.
 - The partitions' databases come from runs slice-final-4 and demod-final-5. The committed flow has changed since only in the clock step's hook for the top's cfg_clk balance, which does not act on a partition, and the partitions have not been rebuilt from it.
