@@ -11,3 +11,7 @@ source [file join [file dirname [info script]] flatfish_clocks.sdc]
 source [file join [file dirname [info script]] flatfish_ports.sdc]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# the partitions' chains run into each other across the die, and like the scan
+# ports they need only hold here
+set_false_path -setup -through [get_pins {u_slice*/scan_out[*] u_demod/scan_out[*]}]

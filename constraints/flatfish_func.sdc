@@ -18,3 +18,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # proofs, with scan_en at 0, show that scan_in reaches no register here, so
 # only setup is cut and hold stays timed.
 set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# each top chain runs from one partition's scan_out into the next partition's
+# scan_in and then into the top's first scan flop of that chain. Those inputs
+# are as dead at scan_en 0 (the partitions' proofs above, and the top's own
+# equivalence proof at scan_en 0 for its scan flops), so setup through the
+# partitions' scan_out pins is cut as well.
+set_false_path -setup -through [get_pins {u_slice*/scan_out[*] u_demod/scan_out[*]}]

@@ -550,7 +550,11 @@ module flatfish
   end
 
   // correlator slices
-  // partition scan chains on the top chains: slice s chain c on (4s + c) mod 8, demod chain c on 2c + 1
+  // partition scan chains
+  // top chain k runs through slice (k/4) and slice (k/4)+2, odd chains then through the
+  // demod, and the top's own flops are stitched in behind the last partition after placement
+  logic [3:0] slice_scan_out [4];
+
   corr_slice u_slice0 (
     .core_clk(core_clk),
     .ctl_reset(slice_reset[0]),
@@ -572,7 +576,7 @@ module flatfish
     .stat_dump_done(stat_dump_done[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
-    .scan_out()
+    .scan_out(slice_scan_out[0])
   );
 
   corr_slice u_slice1 (
@@ -596,7 +600,7 @@ module flatfish
     .stat_dump_done(stat_dump_done[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
-    .scan_out()
+    .scan_out(slice_scan_out[1])
   );
 
   corr_slice u_slice2 (
@@ -619,8 +623,8 @@ module flatfish
     .est_spare(est_spare[2]),
     .stat_dump_done(stat_dump_done[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[3:0]),
-    .scan_out()
+    .scan_in(slice_scan_out[0]),
+    .scan_out(slice_scan_out[2])
   );
 
   corr_slice u_slice3 (
@@ -643,8 +647,8 @@ module flatfish
     .est_spare(est_spare[3]),
     .stat_dump_done(stat_dump_done[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:4]),
-    .scan_out()
+    .scan_in(slice_scan_out[1]),
+    .scan_out(slice_scan_out[3])
   );
 
   // demodulator
@@ -681,7 +685,7 @@ module flatfish
     .stat_overflow(demod_stat_overflow),
     .stat_credit_error(demod_stat_credit_error),
     .scan_en(scan_en),
-    .scan_in({scan_in[7], scan_in[5], scan_in[3], scan_in[1]}),
+    .scan_in({slice_scan_out[3][3], slice_scan_out[3][1], slice_scan_out[2][3], slice_scan_out[2][1]}),
     .scan_out()
   );
 

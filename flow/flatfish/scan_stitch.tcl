@@ -69,33 +69,62 @@ foreach list_name {core_flops cfg_flops} {
   set $list_name $kept
 }
 
-# partition chains, read from the ports that the RTL ties them to
+# partition chains
+# the RTL runs each top chain from its scan_in port through the partitions'
+# chains in series; the walk follows it to the last partition's scan_out
+proc chain_length {inst index} {
+  set report [file join [file dirname $::env(RESULTS_DIR)] [[$inst getMaster] getName] reports scan_chains.txt]
+  if {![file exists $report]} {
+    error "scan stitch: no $report"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {![regexp "chain $index flops (\\d+)" $text -> flops]} {
+    error "scan stitch: $report has no chain $index"
+  }
+  return $flops
+}
+
+proc partition_load {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+      lappend found [list $inst $index]
+    } elseif {[$iterm isInputSignal]} {
+      error "scan stitch: [$net getName] feeds [$inst getName] besides the partitions"
+    }
+  }
+  if {[llength $found] > 1} {
+    error "scan stitch: [$net getName] feeds [llength $found] partition scan inputs"
+  }
+  return [lindex $found 0]
+}
+
 set partition_chains [dict create]
 set partition_length [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
+set chain_tail [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set segments {}
+  set flops 0
+  while {$net ne "NULL"} {
+    set segment [partition_load $net]
+    if {$segment eq ""} {
+      break
+    }
+    lassign $segment inst index
+    lappend segments $segment
+    incr flops [chain_length $inst $index]
+    set net [output_net $inst "scan_out\[$index\]"]
   }
-  set report [file join [file dirname $::env(RESULTS_DIR)] [$master getName] reports scan_chains.txt]
-  foreach iterm [$inst getITerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
-      continue
-    }
-    set net [$iterm getNet]
-    set port [expr {$net eq "NULL" ? "" : [lindex [$net getBTerms] 0]}]
-    if {$port eq "" || ![regexp {^scan_in\[(\d+)\]$} [$port getName] -> chain]} {
-      error "scan stitch: [$inst getName]/scan_in\[$index\] is tied to no scan_in port"
-    }
-    set flops 0
-    if {[file exists $report]} {
-      set stream [open $report]
-      regexp "chain $index flops (\\d+)" [read $stream] -> flops
-      close $stream
-    }
-    dict lappend partition_chains $chain [list $inst $index]
-    dict incr partition_length $chain $flops
+  if {[llength $segments] == 0} {
+    error "scan stitch: scan_in\[$chain\] reaches no partition"
   }
+  dict set partition_chains $chain $segments
+  dict set partition_length $chain $flops
+  dict set chain_tail $chain $net
 }
 
 # balance
@@ -168,22 +197,16 @@ proc free_output_port {name} {
   return $bterm
 }
 
-# a chain takes its top flops first, then its partition chains, and leaves
-# through an AND with scan_en, so that scan_out stays at 0 in functional mode
-proc stitch {chain flops segments} {
+# a chain takes its partitions' chains first, as the RTL wires them, then the
+# top flops, and leaves through an AND with scan_en, so that scan_out stays
+# at 0 in functional mode
+proc stitch {chain flops start} {
   set block [ord::get_db_block]
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous $start
   foreach entry $flops {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst QN]
-  }
-  foreach segment $segments {
-    lassign $segment inst index
-    set input [$inst findITerm "scan_in\[$index\]"]
-    $input disconnect
-    $input connect $previous
-    set previous [output_net $inst "scan_out\[$index\]"]
   }
   set gate [odb::dbInst_create $block $::gate_master scan_out_gate_$chain]
   [$gate findITerm A] connect $previous
@@ -202,13 +225,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set own [keep_synchronizers [snake [lrange $by_x $first [expr {$first + $count - 1}]]]]
   incr first $count
   set count [llength $own]
-  set segments [expr {[dict exists $partition_chains $chain] ? [dict get $partition_chains $chain] : {}}]
-  stitch $chain $own $segments
-  set length [expr {$count + ([dict exists $partition_length $chain] ? [dict get $partition_length $chain] : 0)}]
+  set segments [dict get $partition_chains $chain]
+  stitch $chain $own [dict get $chain_tail $chain]
+  set length [expr {$count + [dict get $partition_length $chain]}]
   puts $report "chain $chain flops $length top $count partitions [lmap segment $segments {format %s/%s [[lindex $segment 0] getName] [lindex $segment 1]}]"
 }
 set own [keep_synchronizers [snake $cfg_flops]]
-stitch 8 $own {}
+stitch 8 $own [[$block findBTerm "scan_in\[8\]"] getNet]
 puts $report "chain 8 flops [llength $own] top [llength $own] partitions {}"
 close $report
 if {[dict size $seconds] > 0} {
