@@ -16,6 +16,11 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 repair_setup_within_slvt $slvt_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# hold buffers can land on long nets, so slew and load are repaired once more
+if {$repair_after_hold} {
+  repair_design
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -11,6 +11,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+source $::env(FLOW_DIR)/pin_stubs.tcl
+
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \

@@ -15,7 +15,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # macro grid
-# the macros' supply pins run on M4 under the M5 straps
+# the macros' supply pins run on M4. The core's M5 straps cross the sum macro
+# only twice, and its drop was 1.05% of the 1.0% allowed, so each macro gets
+# M5 straps of its own at 2.16 um, kept 0.5 um inside its edges to leave the
+# pins' via landings free
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 \
+  -offset [expr {$macro_halo + 0.5}]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -3,3 +3,4 @@ set setup_margin 0
 set hold_margin 5
 set route_iterations 64
 set slvt_margin 30
+set repair_after_hold 1

@@ -5,3 +5,8 @@ set setup_margin 0
 set hold_margin 5
 set route_iterations 64
 set slvt_margin 30
+
+# at the top a second repair_design put 3,119 buffers on 2,927 nets, in
+# chains across the band that cost over 100 ps of setup, so it is left to
+# the partitions, where it mends the odd hold buffer on a long net
+set repair_after_hold 0
