@@ -6,9 +6,18 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS ?= 3
+
+# the layout tools repeat a run exactly only at the same thread count, so each
+# level keeps its own, whatever THREADS says
+THREADS_corr_slice := 8
+THREADS_demod := 4
+THREADS_flatfish := 8
 PARTITIONS := corr_slice demod
 LEVELS := $(PARTITIONS) flatfish
 STAGES := floorplan place cts groute route final
+
+# levels whose routed database gets a scripted timing repair before the final stage
+ECO_LEVELS := flatfish
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
@@ -21,7 +30,7 @@ export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_R L
 export TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_R H
 export MIN_ROUTING_LAYER := M2
 export MIN_CLK_ROUTING_LAYER := M4
-export NUM_CORES := $(THREADS)
+export NUM_CORES = $(THREADS)
 export CLOCK_WIRE_LAYER := M5
 export FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
@@ -83,6 +92,7 @@ all: $(foreach level,$(PARTITIONS),final-$(level))
 
 define level_rules
 $(1)_B := $(call level_build,$(1))
+$$($(1)_B)/%: override THREADS = $(THREADS_$(1))
 $(1)_SDC = $$(SDC_$(1))
 $(1)_SDC_ALL = $$(sort $$($(1)_SDC) $$(wildcard $$(dir $$($(1)_SDC))$(1)_*.sdc))
 $(1)_ENV = DESIGN_NAME=$(1) RESULTS_DIR=$(CURDIR)/$$($(1)_B) REPORTS_DIR=$(CURDIR)/$$($(1)_B)/reports \
@@ -94,7 +104,7 @@ $(1)_ENV = DESIGN_NAME=$(1) RESULTS_DIR=$(CURDIR)/$$($(1)_B) REPORTS_DIR=$(CURDI
   MAX_ROUTING_LAYER=$(if $(filter flatfish,$(1)),M7,M6) \
   $(if $(filter flatfish,$(1)),,INPUT_HOLD_MARGIN=20)
 
-.PHONY: synth-$(1) $(foreach stage,$(STAGES) views image lec record run check-floorplan,$(stage)-$(1))
+.PHONY: synth-$(1) $(foreach stage,$(STAGES) eco views image lec record run check-floorplan,$(stage)-$(1))
 
 # synthesis
 # a top synthesizes against its blocks' timing views where they exist, else
@@ -116,7 +126,8 @@ synth-$(1): $$($(1)_B)/synth.v
 # floorplan: outline, macros, pins, taps, grid and scan flops
 $$($(1)_B)/floorplan.stamp: $$($(1)_B)/synth.v $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b).lef) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $$($(1)_SDC_ALL) flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-	  flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl,)
+	  flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl \
+	  $$(wildcard flow/$(1)/pdn_trim.tcl),)
 
 $$($(1)_B)/floorplan.odb: $$($(1)_B)/floorplan.stamp
 	@mkdir -p $$($(1)_B)/logs
@@ -149,19 +160,29 @@ $$($(1)_B)/groute.odb: $$($(1)_B)/groute.stamp
 
 # fill and detailed routing
 $$($(1)_B)/route.stamp: $$($(1)_B)/groute.odb FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $$($(1)_SDC_ALL) flow/common.tcl flow/route.tcl flow/$(1)/route.tcl,)
+	$$(call stamp,$$(filter-out FORCE,$$^) $$($(1)_SDC_ALL) flow/common.tcl flow/route.tcl flow/pin_stubs.tcl flow/$(1)/route.tcl,)
 
 $$($(1)_B)/route.odb: $$($(1)_B)/route.stamp
 	@echo "route of $(1)"
 	@flow/locked.sh $$@ $$< env $$($(1)_ENV) STAGE=route $$(call place_and_route,flow/route.tcl,$$($(1)_B)/logs/route.log)
 
+# timing repair on the routed database, for the levels that ask for it
+$$($(1)_B)/eco.stamp: $$($(1)_B)/route.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $$($(1)_SDC_ALL) flow/common.tcl flow/eco.tcl flow/$(1)/route.tcl,)
+
+$$($(1)_B)/eco.odb: $$($(1)_B)/eco.stamp
+	@echo "eco of $(1)"
+	@flow/locked.sh $$@ $$< env $$($(1)_ENV) STAGE=eco $$(call place_and_route,flow/eco.tcl,$$($(1)_B)/logs/eco.log)
+
 # final: netlist, parasitics and the merged GDS
-$$($(1)_B)/final.stamp: $$($(1)_B)/route.odb FORCE
+$(1)_ROUTED := $(if $(filter $(1),$(ECO_LEVELS)),eco,route)
+$$($(1)_B)/final.stamp: $$($(1)_B)/$$($(1)_ROUTED).odb FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $$($(1)_SDC_ALL) flow/common.tcl flow/final.tcl,)
 
 $$($(1)_B)/final.odb: $$($(1)_B)/final.stamp
 	@echo "final of $(1)"
-	@flow/locked.sh $$@ $$< env $$($(1)_ENV) STAGE=final $$(call place_and_route,flow/final.tcl,$$($(1)_B)/logs/final.log)
+	@flow/locked.sh $$@ $$< env $$($(1)_ENV) STAGE=final ROUTED_STAGE=$$($(1)_ROUTED) \
+	  $$(call place_and_route,flow/final.tcl,$$($(1)_B)/logs/final.log)
 
 # a top takes its partitions' own GDS in place of their abstracts
 $$($(1)_B)/final.gds: $$($(1)_B)/final.odb flow/merge_gds.py $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/final.gds)
@@ -178,6 +199,7 @@ place-$(1): $$($(1)_B)/place.odb
 cts-$(1): $$($(1)_B)/cts.odb
 groute-$(1): $$($(1)_B)/groute.odb
 route-$(1): $$($(1)_B)/route.odb
+eco-$(1): $$($(1)_B)/eco.odb
 final-$(1): $$($(1)_B)/final.gds
 
 # abstract and timing views, one corner a session
@@ -229,6 +251,14 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# the SoC's feed points for the drop analysis of sign-off, read from the top's
+# floorplan into a committed file that the top's configuration includes
+.PHONY: sources-flatfish
+sources-flatfish: $(flatfish_B)/floorplan.odb
+	@mkdir -p $(flatfish_B)/logs
+	@$(flatfish_ENV) SOURCES_FILE=$(CURDIR)/signoff/flatfish_sources.toml \
+	  openroad -exit -no_init -threads 1 flow/flatfish/power_sources.tcl > $(flatfish_B)/logs/power_sources.log 2>&1
+
 include scripts/checks.mk
 
 # continuous integration
@@ -276,7 +306,7 @@ ci-lec: $(foreach level,$(PARTITIONS),lec-$(level))
 # sign-off of every level from a clean build, one whole run at a time, and
 # the project's own checks
 .PHONY: signoff
-signoff: views-corr_slice views-demod final-flatfish
+signoff: views-corr_slice views-demod final-flatfish sources-flatfish
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
 	done; \

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage route
+load_stage $::env(ROUTED_STAGE)
 load_clocked_constraints
 run_hook final_start
 

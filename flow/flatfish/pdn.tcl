@@ -28,9 +28,13 @@ puts "flatfish: $reserved M7 tracks reserved"
 # core grid
 # band and channels carry the partitions' M1/M2 rails and M5/M6 straps. M7
 # straps of minimum width run over the whole die on the two free tracks of a
-# group, VSS on the first and VDD on the second, one pair every twelve groups.
-# pdngen centres the first strap on the offset from the core edge
-set m7_pitch [expr {12 * $reserved_pitch}]
+# group, VSS on the first and VDD on the second, one pair every second group.
+# A minimum-width M7 strap has 12.5 ohm/um, so the drop from the SoC's M8 feed
+# points, 20 um apart along each strap, falls with the number of straps; one
+# pair in twelve groups dropped 5.3% at the slices. pdn_trim.tcl takes them
+# out of the channels again after pdngen. pdngen centres the first strap on
+# the offset from the core edge
+set m7_pitch [expr {2 * $reserved_pitch}]
 set first_free [expr {$track_offset + $track_pitch}]
 set m7_offset [expr {$first_free + ceil(($core_margin - $first_free) / $reserved_pitch) * $reserved_pitch - $core_margin}]
 define_pdn_grid -name core -voltage_domains CORE -pins M7

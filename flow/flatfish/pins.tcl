@@ -1,3 +1,6 @@
+# the M7 straps leave the channels before the pins go in
+source $::env(LEVEL_DIR)/pdn_trim.tcl
+
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {

@@ -10,3 +10,6 @@ set slvt_margin 30
 # chains across the band that cost over 100 ps of setup, so it is left to
 # the partitions, where it mends the odd hold buffer on a long net
 set repair_after_hold 0
+
+# the routed top gets one round of setup repair on its extracted parasitics
+set eco_setup_margin 10

@@ -1,0 +1,62 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage route
+source $::env(LEVEL_DIR)/route.tcl
+load_clocked_constraints
+run_hook eco_start
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/eco_before.spef
+read_spef $results/eco_before.spef
+report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_before.rpt
+report_checks -path_delay min -group_path_count 20 -format end >> $reports/eco_before.rpt
+
+# repair
+# the last setup misses after routing sit behind hold buffers and on the
+# commit fan-out, so setup is repaired with a margin, and hold is checked
+# again after it
+remove_fillers
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# the router takes up only nets without wires, so every net on a new, moved
+# or resized cell loses its wires
+set touched [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# routing of the changed nets
+detailed_route -output_drc $reports/eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $route_iterations -verbose 1
+run_hook eco_end
+save_stage eco
