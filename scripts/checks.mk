@@ -5,8 +5,10 @@ CHECK_PARTITIONS := corr_slice demod
 CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_TIMER="$(CHECK_TIMER)" \
   FLOW_HOME="$(FLOW_HOME)"
 
-.PHONY: checks check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing
-checks: check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing
+.PHONY: checks check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing \
+  check-macro-pins check-macro-pins-cases
+checks: check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing \
+  check-macro-pins-cases check-macro-pins
 
 # each check takes further options in a variable of its own, for example another case or output folder
 FOURSTATE_OPTIONS ?=
@@ -32,6 +34,15 @@ check_macro_libs = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
 check_view_lefs = $(if $(filter flatfish,$(1)),$(foreach part,$(CHECK_PARTITIONS),build/$(part)/views/$(part).lef))
 check_view_libs = $(if $(filter flatfish,$(1)),$(foreach part,$(CHECK_PARTITIONS),build/$(part)/views/$(part)_$(2).lib))
 
+# the macro pin check must pass the good case and fail the bad one
+CHECK_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+check-macro-pins-cases:
+	@$(CHECK_PYTHON) tests/cases/macro_pin_drc/make_layouts.py build/checks/macro_pin_cases
+	@$(CHECK_PYTHON) scripts/macro_pin_drc build/checks/macro_pin_cases/good.gds --top case_top --macro 'fakeram_*'
+	@if $(CHECK_PYTHON) scripts/macro_pin_drc build/checks/macro_pin_cases/bad.gds --top case_top --macro 'fakeram_*'; then \
+	  echo "FAIL check-macro-pins-cases: the bad layout passed"; exit 1; \
+	else echo "PASS check-macro-pins-cases: the bad layout failed as it must"; fi
+
 # scan chains of the stitched netlists that the final stage writes, with the partitions' netlists after
 # the top's because its chains run through them
 SCAN_NETLISTS_corr_slice ?= build/corr_slice/final.v
@@ -39,9 +50,15 @@ SCAN_NETLISTS_demod ?= build/demod/final.v
 SCAN_NETLISTS_flatfish ?= build/flatfish/final.v build/corr_slice/final.v build/demod/final.v
 
 define check_level_rules
-.PHONY: check-scan-$(1) clock-report-$(1)
+.PHONY: check-scan-$(1) clock-report-$(1) check-macro-pins-$(1)
 check-scan: check-scan-$(1)
 clock-report: clock-report-$(1)
+check-macro-pins: check-macro-pins-$(1)
+
+# M4 width and spacing that the design adds to the SRAM abstracts' pins and rails
+check-macro-pins-$(1):
+	@$$(CHECK_PYTHON) scripts/macro_pin_drc build/$(1)/final.gds --top $(1) \
+	  $$(foreach macro,$$(CHECK_MACROS),--macro $$(macro)) --report build/checks/macro_pins_$(1).txt
 
 check-scan-$(1):
 	@$$(CHECK_ENV) scripts/scan_shift_check $$(SCAN_NETLISTS_$(1)) $$(SCAN_OPTIONS)
