@@ -43,6 +43,9 @@ def main():
                 overflow = line.split()[-1]
     drc = ""
     report = os.path.join(build, "reports", "route_drc.rpt")
+    # a level with a routed ECO is judged by the ECO's own routing
+    if os.path.exists(os.path.join(build, "eco.odb")):
+        report = os.path.join(build, "reports", "eco_drc.rpt")
     if STAGES.index(stage) >= STAGES.index("route") and os.path.exists(report):
         drc = str(sum(1 for line in open(report) if line.startswith("violation type")))
 

@@ -29,3 +29,6 @@ flatfish,top-final-1,final,14.4,0.0,4.9,64,0,3886.6,23332,0.168,2026-12-21,58477
 flatfish,top-place-2,place,31.6,0.0,8.1,,,3437.9,18922,0.050,2026-12-21,9e7245d
 flatfish,top-final-2,final,9.0,0.0,5.3,143,0,3979.3,24231,0.041,2026-12-21,9e7245d
 flatfish,top-final-3,final,9.0,0.0,5.3,143,0,3979.3,24231,0.041,2026-12-21,9fdfdfa
+corr_slice,slice-final-5,final,8.9,0.0,5.1,0,0,6833.5,47482,0.120,2026-12-21,49448d7
+demod,demod-final-6,final,10.3,0.0,12.3,1,0,10715.0,72785,0.189,2026-12-21,49448d7
+flatfish,top-final-4,final,8.2,0.0,7.5,461,0,4215.5,27377,0.053,2026-12-21,49448d7
