@@ -135,6 +135,53 @@ class Case:
     def run_model(self, start=0, stop=None):
         return model.run(self.re, self.im, self.settings, self.actions, start, stop)
 
+    def set_sample(self, index, re, im):
+        self.re[index] = re
+        self.im[index] = im
+        self.lines[self.cycle_of[index] - STIMULUS_START] = 1 << 24 | (re & 0xFFF) << 12 | (im & 0xFFF)
+
+    def place_on_boundaries(self, superframes, differences):
+        # Set the received samples of data symbols spread over the given superframes so that each reaches
+        # the phase detector in a chosen grid cell. The model runs up to every such symbol, because the
+        # sample that lands in a cell depends on the equalizer history and the loop phase there.
+        settings = self.tx_settings[superframes[0]]
+        assert all(self.tx_settings[k] == settings for k in superframes)
+        cells = boundary_cells(settings.modulation, differences)
+        layout = model.layout_of(settings)
+        data = np.flatnonzero(layout.kind == model.KIND_DATA)
+        positions = [(k, int(p)) for k in superframes for p in data]
+        spread = np.linspace(0, len(positions) - 1, len(cells) + 2).astype(int)[1:-1]
+        placed = {}
+        for number, cell in zip(spread, cells):
+            superframe, position = positions[number]
+            placed[int(self.starts[superframe]) + position] = (position, cell)
+        gains = np.asarray(self.link.taps[self.link.wanted_beam], dtype=complex)
+
+        core = model.Flatfish(self.settings)
+        for index in range(max(placed) + 1):
+            for action in self.actions.get(index, ()):
+                if action[0] == "commit":
+                    core.commit(action[1])
+                elif action[0] == "cancel":
+                    core.cancel_pending()
+            if index in placed:
+                position, (near, far, difference, tr, ti) = placed[index]
+                assert core.forwarding and core.position + 1 == position
+                re, im = received_for(core.demod, int(layout.rotation[position]), tr, ti)
+                change = complex(re - int(self.re[index]), im - int(self.im[index]))
+                self.set_sample(index, re, im)
+                self.tx.labels[index] = near
+
+                # the transmitted symbol changes, so its echoes in the next samples change with it
+                for k in range(1, min(len(gains), len(self.re) - index)):
+                    echo = change * gains[k] / gains[0] * np.exp(2j * np.pi * self.link.frequency * k)
+                    later = complex(int(self.re[index + k]), int(self.im[index + k])) + echo
+                    later_re, later_im = ch.quantize(np.array([later]))
+                    self.set_sample(index + k, int(later_re[0]), int(later_im[0]))
+            core.receive(int(self.re[index]), int(self.im[index]))
+        self.notes.append(f"{len(cells)} data symbols of superframes {list(superframes)} placed around the "
+                          f"decision boundaries of {model.MODULATION_NAMES[settings.modulation]}")
+
     def superframe_counts(self, core):
         return [(event[0], event[2]) for event in core.events if event[1] == "start"]
 
@@ -216,6 +263,63 @@ class Case:
         return folder, files
 
 
+def boundary_cells(modulation, differences):
+    # For every pair of neighbouring points and every difference, the grid cell nearest the pair's midpoint
+    # whose two nearest points are that pair, with L1 distances that differ by the given amount (the
+    # nearer point first). The differences that the parity of the pair's spacing rules out are skipped.
+    points = np.array(model.constellation(modulation), dtype=np.int64)
+    grid = np.arange(-128, 128)
+    tr, ti = np.meshgrid(grid, grid, indexing="ij")
+    distance = np.abs(tr[..., None] - points[:, 0]) + np.abs(ti[..., None] - points[:, 1])
+    order = np.argsort(distance, axis=-1, kind="stable")
+    ranked = np.take_along_axis(distance, order, axis=-1)
+    apart = ranked[..., 2] > ranked[..., 1]
+    cells = []
+    for a in range(len(points)):
+        for b in range(a + 1, len(points)):
+            pair = apart & (((order[..., 0] == a) & (order[..., 1] == b))
+                            | ((order[..., 0] == b) & (order[..., 1] == a)))
+            if not (pair & (ranked[..., 1] - ranked[..., 0] <= 1)).any():
+                continue
+            middle = (points[a] + points[b]) / 2
+            spread = (tr - middle[0]) ** 2 + (ti - middle[1]) ** 2
+            for difference in differences:
+                match = pair & (distance[..., b] - distance[..., a] == difference)
+                if not match.any():
+                    continue
+                best = np.unravel_index(np.argmin(np.where(match, spread, np.inf)), spread.shape)
+                near, far = (a, b) if difference >= 0 else (b, a)
+                cells.append((near, far, abs(difference), int(tr[best]), int(ti[best])))
+    return cells
+
+
+def received_for(demod, rotation, tr, ti):
+    # sample that puts the next symbol in grid cell (tr, ti) after the equalizer, the derotator and the
+    # removal of its rotation, found near the inverse and checked with the model's own arithmetic
+    taps = demod.settings.eq_taps
+    past_re = sum(hr * xr - hi * xi for (hr, hi), (xr, xi) in zip(taps[1:], demod.history))
+    past_im = sum(hr * xi + hi * xr for (hr, hi), (xr, xi) in zip(taps[1:], demod.history))
+    main = complex(*taps[0])
+    z = complex(*model.rotate(16 * tr + 8, 16 * ti + 8, rotation))
+    angle = 2 * np.pi * ((demod.theta >> 15) & 0x1FF) / 512
+    y = z * np.exp(1j * angle) * 2048 / 2047
+    guess = (1024 * y - complex(past_re, past_im)) / main
+    best = None
+    for dr in range(-4, 5):
+        for di in range(-4, 5):
+            re = int(np.clip(round(guess.real) + dr, -2048, 2047))
+            im = int(np.clip(round(guess.imag) + di, -2048, 2047))
+            yr = model.sat((taps[0][0] * re - taps[0][1] * im + past_re + 512) >> 10, 12)
+            yi = model.sat((taps[0][0] * im + taps[0][1] * re + past_im + 512) >> 10, 12)
+            ur, ui = model.unrotate(*model.derotate(yr, yi, demod.theta), rotation)
+            if (ur >> 4, ui >> 4) == (tr, ti):
+                margin = abs((ur & 15) - 7.5) + abs((ui & 15) - 7.5)
+                if best is None or margin < best[0]:
+                    best = (margin, re, im)
+    assert best is not None, f"no sample reaches grid cell ({tr}, {ti})"
+    return best[1], best[2]
+
+
 def end_status(core):
     # FREQ (24 bits), SUPERFRAMES and the LOCKED and NEWEST_SLOT bits of STATUS once the run has ended
     newest = (core.slot - 1) % model.HISTORY_SLOTS if core.fields_done else 0
@@ -258,6 +362,7 @@ def case_workload():
     link = ch.Channel(taps={0: taps}, phase_deg=3.0, frequency=1e-6, noise=50.0)
     case = Case("workload", settings, 8, link, seed=101)
     case.generate()
+    case.place_on_boundaries(range(2, 7), range(-2, 3))
     core = case.run_model()
     return case, [core]
 
@@ -286,7 +391,7 @@ def case_core_reset():
     settings = base_settings(ref_seed=0x12345, payload_seed=0x2F00D, modulation=model.PSK8,
                              llr_shift=8)
     link = ch.Channel(taps={0: (0.95,)}, phase_deg=-10.0, frequency=2e-5, noise=16.0)
-    case = Case("core_reset", settings, 8, link, seed=303)
+    case = Case("core_reset", settings, 11, link, seed=303)
     layout = model.layout_of(settings)
     chip = 30
     stop = case.lead_in + 3 * layout.length + settings.header_len + 2 * layout.period_len + chip
@@ -299,19 +404,33 @@ def case_core_reset():
     assert int(case.cycle_of[stop]) == rise
     case.event(fall, 1, width)
 
-    # model before and after the reset
+    # Pulse again among the data symbols of superframe 8, with symbols still arriving. The core then
+    # forwards from superframe 10, where the carrier phase lies near a quarter turn, which an 8PSK loop
+    # that starts again from zero needs for right decisions.
+    position = settings.header_len + layout.period_len + model.FIELD_LEN + 200
+    later_fall = case.position_cycle(8, position)
+    later_rise = later_fall + width
+    assert layout.kind[position - 8:position + 8].tolist() == [model.KIND_DATA] * 16
+    case.event(later_fall, 1, width)
+
+    # model before, between and after the resets
     first = case.run_model(stop=stop)
     resume = case.index_at(rise + RESET_EXIT)
-    second = case.run_model(start=resume)
-    # the first symbol taken after the reset is uncertain by a few cycles, and must not matter
-    reference = case.llr_lines(second) + case.est_lines(second)
-    for shift in range(-RESET_EXIT, 6):
-        other = case.run_model(start=case.index_at(rise + RESET_EXIT + shift))
-        assert case.llr_lines(other) + case.est_lines(other) == reference, \
-            f"core_reset: the stream after reset depends on its first symbol ({shift})"
+    second = case.run_model(start=resume, stop=case.index_at(later_rise))
+    later_resume = case.index_at(later_rise + RESET_EXIT)
+    third = case.run_model(start=later_resume)
+    # the first symbol taken after each reset is uncertain by a few cycles, and must not matter
+    for start_cycle, stop_index, core in ((rise, case.index_at(later_rise), second),
+                                          (later_rise, None, third)):
+        reference = case.llr_lines(core) + case.est_lines(core)
+        for shift in range(-RESET_EXIT, 6):
+            other = case.run_model(start=case.index_at(start_cycle + RESET_EXIT + shift), stop=stop_index)
+            assert case.llr_lines(other) + case.est_lines(other) == reference, \
+                f"core_reset: the stream after the reset at {start_cycle} depends on its first symbol ({shift})"
     case.notes.append(f"core_rst_n low at cycle {fall} for {width} cycles, inside pilot chip {chip} "
                       f"after {quiet} idle cycles")
-    return case, [first, second]
+    case.notes.append(f"core_rst_n low again at cycle {later_fall} for {width} cycles, among data symbols")
+    return case, [first, second, third]
 
 
 def case_cfg_reset():
@@ -433,6 +552,7 @@ def case_commit_buffer():
     case.switch(4, changed)
     case.generate()
     case.commit_during(3, changed)
+    case.place_on_boundaries([5], range(-4, 5))
     core = case.run_model()
 
     layout = model.layout_of(settings)
