@@ -285,7 +285,7 @@ ci-signoff:
 
 ci-flow:
 	-$(MAKE) -k views-corr_slice views-demod
-	-$(MAKE) -k route-flatfish
+	-$(MAKE) -k eco-flatfish
 
 ci-early:
 	status=0; \

@@ -1,6 +1,6 @@
 set build [expr {[llength $argv] > 0 ? [lindex $argv 0] : "build"}]
 set levels {corr_slice demod flatfish}
-set stages {floorplan place cts groute route final}
+set stages {floorplan place cts groute route eco final}
 
 proc read_file {path} {
   set stream [open $path]
@@ -45,7 +45,7 @@ foreach level $levels {
       set reached $stage
     }
   }
-  judge flow/$level/stage [expr {$reached in {route final}}] "reached [expr {$reached eq "" ? "no stage" : $reached}]"
+  judge flow/$level/stage [expr {$reached in {route eco final}}] "reached [expr {$reached eq "" ? "no stage" : $reached}]"
   if {$reached eq ""} {
     continue
   }
@@ -67,10 +67,14 @@ foreach level $levels {
   }
 
   # router violations
-  if {$reached in {route final}} {
+  if {$reached in {route eco final}} {
+    # a level with a routed ECO is judged by the ECO's own routing
     set report [file join $reports route_drc.rpt]
+    if {[file exists [file join $build $level eco.odb]]} {
+      set report [file join $reports eco_drc.rpt]
+    }
     if {![file exists $report]} {
-      judge flow/$level/drc 0 "no route_drc.rpt"
+      judge flow/$level/drc 0 "no [file tail $report]"
     } else {
       set count [llength [regexp -all -inline -line {^violation type:} [read_file $report]]]
       judge flow/$level/drc [expr {$count == 0}] "$count router violations"

@@ -22,6 +22,30 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+
+# clock gates short of setup at their enable take the SLVT cell of the same
+# size, which needs about 18 ps less setup at SS. repair_timing leaves the
+# cells of the clock network alone
+set swapped 0
+foreach pin [get_pins -hierarchical */ENA] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(ICG\w+_ASAP7_75t_)(L|R)$} $master -> stem]} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $eco_setup_margin} {
+    continue
+  }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL"} {
+    continue
+  }
+  [[ord::get_db_block] findInst [get_full_name $cell]] swapMaster $faster
+  incr swapped
+}
+puts "eco: $swapped clock gates on SLVT"
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -60,3 +84,9 @@ detailed_route -output_drc $reports/eco_drc.rpt \
   -droute_end_iter $route_iterations -verbose 1
 run_hook eco_end
 save_stage eco
+
+# the database is written first, because extraction drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/eco.spef
+read_spef $results/eco.spef
+report_stage eco

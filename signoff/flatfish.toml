@@ -59,6 +59,15 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "the interface ignores address bits 1 and 0, and every register field lies in bits 27 to 0"
 
+# the scan inputs are false paths in functional mode, so they count as
+# asynchronous there; scan_en at 0 keeps them from every register
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice0.scan_in", "u_slice1.scan_in"]
+modes = ["func"]
+reason = "scan data: with scan_en at 0 every scan flop of the partitions takes its functional input, so scan_in reaches no register in functional mode, as the partitions' equivalence proofs at scan_en 0 show"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]

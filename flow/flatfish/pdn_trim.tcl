@@ -1,10 +1,9 @@
-# channels free of M7 straps
+# channels nearly free of M7 straps
 # the clock trunks, the estimate links and AXI run north and south through
 # the channels between the partitions, where the cells draw little current,
-# so the M7 straps and their vias there are taken out again
+# so the M7 straps and their vias there are taken out again but for one pair
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 
 set columns {}
 foreach inst [$block getInsts] {
@@ -15,18 +14,62 @@ foreach inst [$block getInsts] {
 }
 set columns [lsort -integer -index 0 -unique $columns]
 
-# gaps between the partitions' columns, the core edges included
+# gaps between the partitions' columns. The strips along the core's west
+# and east edges keep their straps: the one east of the demod has no other
+# way to the feed points
 set gaps {}
-set edge [$core xMin]
+set edge ""
 foreach column $columns {
   lassign $column low high
-  if {$low > $edge} {
+  if {$edge ne "" && $low > $edge} {
     lappend gaps [list $edge $low]
   }
-  set edge [expr {max($edge, $high)}]
+  set edge [expr {$edge eq "" ? $high : max($edge, $high)}]
 }
-if {$edge < [$core xMax]} {
-  lappend gaps [list $edge [$core xMax]]
+
+# one pair of straps stays in each channel, the one nearest its middle, to
+# tie the channel's rails and straps to the feed points
+proc strap_x {box} {
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set kept_x {}
+set strap_reach [expr {round(0.032 * $dbu)}]
+foreach gap $gaps {
+  lassign $gap low high
+  set middle [expr {($low + $high) / 2}]
+  foreach net_name {VDD VSS} {
+    set best ""
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        set x [strap_x $box]
+        if {$x > $low && $x < $high && ($best eq "" || abs($x - $middle) < abs($best - $middle))} {
+          set best $x
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "pdn trim: no $net_name strap in the channel from [expr {$low / double($dbu)}] to [expr {$high / double($dbu)}] um"
+    }
+    lappend kept_x $best
+  }
+}
+
+proc in_channel {x} {
+  foreach kept $::kept_x {
+    if {abs($x - $kept) <= $::strap_reach} {
+      return 0
+    }
+  }
+  foreach gap $::gaps {
+    lassign $gap low high
+    if {$x > $low && $x < $high} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set removed 0
@@ -46,14 +89,9 @@ foreach net_name {VDD VSS} {
       if {$layer_name ne "M7"} {
         continue
       }
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      foreach gap $gaps {
-        lassign $gap low high
-        if {$x > $low && $x < $high} {
-          odb::dbSBox_destroy $box
-          incr removed
-          break
-        }
+      if {[in_channel [strap_x $box]]} {
+        odb::dbSBox_destroy $box
+        incr removed
       }
     }
   }
@@ -68,15 +106,7 @@ foreach net_name {VDD VSS} {
       set dropped 0
       foreach box [$bpin getBoxes] {
         set layer [$box getTechLayer]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set inside 0
-        foreach gap $gaps {
-          lassign $gap low high
-          if {[$layer getName] eq "M7" && $x > $low && $x < $high} {
-            set inside 1
-          }
-        }
-        if {$inside} {
+        if {[$layer getName] eq "M7" && [in_channel [strap_x $box]]} {
           incr dropped
         } else {
           lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
