@@ -1,3 +1,4 @@
+import os
 import sys
 
 import klayout.db as db
@@ -5,13 +6,15 @@ import klayout.db as db
 # arguments: DEF, output GDS, KLayout technology, then LEF files and cell GDS
 # files in any order
 def_file, gds_file, tech_file = sys.argv[1:4]
-lef_files = [name for name in sys.argv[4:] if name.endswith(".lef")]
+lef_files = [os.path.abspath(name) for name in sys.argv[4:] if name.endswith(".lef")]
 cell_gds_files = [name for name in sys.argv[4:] if name.endswith(".gds")]
 
 technology = db.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
-# absolute LEF paths, so that the vias survive wherever the DEF lies
+# absolute LEF paths: relative ones count from the DEF's folder, where the
+# partitions' abstracts were not found, so that every mirrored or turned
+# partition landed beside its place
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.macro_resolution_mode = 1
 
