@@ -47,6 +47,80 @@ foreach pin [get_pins -hierarchical */ENA] {
 puts "eco: $swapped clock gates on SLVT"
 
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# useful skew
+# a clock gate whose enable is still short of the margin gets a buffer on its
+# clock pin, when the registers behind it launch with room for that delay.
+# The gate sits high in the tree, so its enable has a shorter cycle than the
+# registers' paths
+proc gated_registers {inst} {
+  set found {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match {*DFF*} $master] || [string match {SDF*} $master]} {
+        lappend found $load
+      } elseif {[string match {BUF*} $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set skewed 0
+set skew_master [[ord::get_db] findMaster $eco_skew_buffer]
+foreach pin [get_pins -hierarchical */ENA] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $eco_setup_margin} {
+    continue
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  set launch INF
+  foreach register [gated_registers $inst] {
+    foreach output {Q QN} {
+      if {[$register findITerm $output] eq "NULL"} {
+        continue
+      }
+      set value [get_property [get_pins "[get_full_name [get_cells [$register getName]]]/$output"] slack_max]
+      if {$value ne "" && $value ne "INF" && ($launch eq "INF" || $value < $launch)} {
+        set launch $value
+      }
+    }
+  }
+  if {$launch ne "INF" && $launch < $eco_skew_room} {
+    puts "eco: [$inst getName] enable at $slack ps, registers launch at $launch ps, no skew"
+    continue
+  }
+  set buffer [odb::dbInst_create [ord::get_db_block] $skew_master [$inst getName]_skew]
+  set clock_iterm [$inst findITerm CLK]
+  set clock_net [$clock_iterm getNet]
+  set skew_net [odb::dbNet_create [ord::get_db_block] [$inst getName]_skew_clk]
+  $skew_net setSigType CLOCK
+  $clock_iterm disconnect
+  $clock_iterm connect $skew_net
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $skew_net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr skewed
+  puts "eco: [$inst getName] enable at $slack ps, registers launch at $launch ps, clock pin delayed"
+}
+puts "eco: $skewed clock gates delayed"
+if {$skewed > 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -6,13 +6,13 @@ scripts/clock_report on the final databases with their extracted parasitics, at 
 ==========  ========  =============  =============================  =========  =============
 Level       Clock     Sinks          Latency min / mean / max (ps)  Skew (ps)  Run
 ==========  ========  =============  =============================  =========  =============
-corr_slice  core_clk  6,715 flops    212.2 / 221.5 / 230.6          18.4       slice-final-4
-corr_slice  core_clk  10 macro pins  164.1 / 176.1 / 192.3          28.2       slice-final-4
-demod       core_clk  11,396 flops   242.5 / 250.4 / 263.6          21.1       demod-final-5
-demod       core_clk  4 macro pins   198.4 / 200.8 / 203.6          5.2        demod-final-5
-flatfish    core_clk  5,222 flops    446.8 / 462.9 / 480.7          33.9       top-final-3
-flatfish    cfg_clk   429 flops      487.3 / 493.4 / 501.3          14.0       top-final-3
-flatfish    core_clk  5 partitions   228.4 / 267.1 / 280.8          52.4       top-final-3
+corr_slice  core_clk  6,715 flops    247.7 / 253.2 / 261.7          14.0       slice-final-5
+corr_slice  core_clk  10 macro pins  193.6 / 205.6 / 222.3          28.7       slice-final-5
+demod       core_clk  11,396 flops   242.4 / 250.6 / 264.0          21.6       demod-final-6
+demod       core_clk  4 macro pins   197.0 / 199.6 / 202.7          5.7        demod-final-6
+flatfish    core_clk  5,222 flops    558.2 / 581.5 / 602.5          44.3       top-final-5
+flatfish    cfg_clk   429 flops      589.7 / 592.0 / 593.9          4.2        top-final-5
+flatfish    core_clk  5 partitions   328.8 / 335.1 / 337.9          9.1        top-final-5
 ==========  ========  =============  =============================  =========  =============
 
-The partitions' insertion is close to the planned 200 ps. Their SRAMs lead the registers by 45 ps in the slice and 50 ps in the demod on average, against the planned 50 ps, but the slice's spread of 28 ps leaves its sum macro only about 20 ps ahead. At the top the partitions' pins are reached 196 ps before the band's registers on average, which is about the partitions' own insertion, so their registers land within about 10 to 60 ps of the band's. The cfg_clk balance brings the cfg_clk registers to 30 ps after the core_clk registers.
+The slice's insertion rose from 222 to 253 ps on average when its macros got M5 straps of their own (slice-final-4 to slice-final-5), about 50 ps over the planned 200 ps; the demod's is 251 ps. The SRAMs lead the registers by 48 ps in the slice and 51 ps in the demod on average, against the planned 50 ps; the slice's spread of 29 ps leaves its sum macro about 30 ps ahead. At the top the partitions' pins are reached 246 ps before the band's registers on average, about the partitions' own insertion, so their registers land within about 10 ps of the band's mean. The top's insertion grew from 463 to 582 ps with the dense M7 grid (runs/top_power_grid.rst). The cfg_clk balance brings the cfg_clk registers to 11 ps after the core_clk registers.

@@ -13,3 +13,7 @@ set repair_after_hold 0
 
 # the routed top gets one round of setup repair on its extracted parasitics
 set eco_setup_margin 10
+# a clock gate short of setup may have its clock delayed by one buffer, if the
+# registers behind it launch with this much slack
+set eco_skew_buffer BUFx4_ASAP7_75t_R
+set eco_skew_room 40
