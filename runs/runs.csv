@@ -32,3 +32,5 @@ flatfish,top-final-3,final,9.0,0.0,5.3,143,0,3979.3,24231,0.041,2026-12-21,9fdfd
 corr_slice,slice-final-5,final,8.9,0.0,5.1,0,0,6833.5,47482,0.120,2026-12-21,49448d7
 demod,demod-final-6,final,10.3,0.0,12.3,1,0,10715.0,72785,0.189,2026-12-21,49448d7
 flatfish,top-final-4,final,8.2,0.0,7.5,461,0,4215.5,27377,0.053,2026-12-21,49448d7
+flatfish,top-final-5,final,2.3,0.0,9.1,472,0,4514.6,30436,0.067,2026-12-21,7cf245f
+flatfish,top-final-6,final,8.3,0.0,8.1,472,0,4524.3,30551,0.067,2026-12-22,dbbda48
