@@ -1,0 +1,29 @@
+name,figure,value
+corr_slice,bench_cycles,21108
+corr_slice,bench_symbols,21108
+corr_slice,cell_area_um2,6833.54
+corr_slice,core_area_um2,20463.3
+corr_slice,die_area_um2,21107.2
+corr_slice,excepted_endpoints,0
+corr_slice,exceptions,2
+corr_slice,hold_slack_ns,0.008857
+corr_slice,period_ns,0.6779
+corr_slice,power_mw,75.5228
+corr_slice,setup_slack_ns,0.01839
+corr_slice,synth_cells,42708
+corr_slice,timed_endpoints,28474
+corr_slice,wire_length_um,286946
+demod,bench_cycles,21108
+demod,bench_symbols,21108
+demod,cell_area_um2,10715
+demod,core_area_um2,20317.8
+demod,die_area_um2,21032.5
+demod,excepted_endpoints,0
+demod,exceptions,2
+demod,hold_slack_ns,0.012219
+demod,period_ns,0.6779
+demod,power_mw,65.981
+demod,setup_slack_ns,0.015791
+demod,synth_cells,63087
+demod,timed_endpoints,44850
+demod,wire_length_um,367829
