@@ -4,49 +4,54 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 ![flatfish, routed](doc/images/flatfish.png)
 
-The picture is the routed top level of run top-final-3: the four slices (R0, MY, MX, R180), the demod on the east side, the band across the middle and the channels between them, with the partitions shown as their abstracts. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-4 and demod-final-5. All three are drawn by flow/image.tcl (`make image-LEVEL`).
+The picture is the routed top level of run top-final-6: the four slices (R0, MY, MX, R180), the demod on the east side, the band across the middle and the channels between them, with the partitions shown as their abstracts and the top's M7 straps left out. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-6. All three are drawn by flow/image.tcl.
 
-**Status: not signed off.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. No level has a SIGNOFF PASS yet. The whole sign-off runs (runs/signoff_first.rst) gave corr_slice 24 passed checks with DRC failing at the history macros' pins, demod 26 passed checks with mutants one short of the bar, and the top failures in equivalence on its rewired partition scan inputs and in static IR drop, besides three failures whose fixes are committed but have not had a whole run. signoff/pending lists every known miss with its figure.
+**Status: the demod is signed off (SIGNOFF PASS); the slice is at SIGNOFF OPEN on one fault of the sign-off command; the top is not signed off.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. The whole runs of the second pass are in runs/signoff_second.rst, and the figures below come from the databases built at commit dbbda48 (partitions at 49448d7, whose layout files have not changed since). The top's whole run on top-final-6 passed every check but two: static IR drop, with 2.35% on VDD against 1.5% at the clock roots at the north end of the middle channel, where the M7 straps had been thinned, and DRC rule M4.S.2 at the SRAM abstracts inside the slices, the same fault of the command as the slice's. LVS, equivalence, the RTL comparison, crossings, timing in both modes and mutants pass at the top.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL frozen at commit 36020e8. Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and the specification's uncertainties. "Sign-off" marks a figure of a whole `signoff run`, "flow" one of the flow's own report. A figure that passes an SRAM macro rests on its typical-only timing view with a 10% derate and is an estimate.
+Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and the specification's uncertainties. "Sign-off" marks a figure of a whole `signoff run`, "flow" one of the flow's own report. A figure that passes an SRAM macro rests on its typical-only timing view with a 10% derate and is an estimate. The RTL has been frozen since commit 36020e8, with one later change: the top's scan chains run through the partitions (ba68d69, called for by the top's equivalence check).
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
-| core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +39.8 ps (sign-off, slice-final-4) | +16.8 ps (sign-off, demod-final-5) | +9.0 ps (flow, top-final-3); sign-off -72.6 ps on scan_in in functional mode, since cut |
-| hold, FF | 8 ps uncertainty | +8.3 ps (sign-off) | +5.7 ps (sign-off) | +5.3 ps (flow) |
-| Placed setup, SS | -34 ps or better | +19.6 ps (placement of slice-final-4) | +17.1 ps (placement of demod-final-5) | +31.6 ps (top-place-2) |
-| cfg_clk | 1355.8 ps, synchronous | not used | not used | met in the flow |
-| Port budgets | sym_ 280, llr_ 300, est_ 340, axi_ 600 ps | half period each way | half period each way | early sign-off passes; slack of the whole run fails only on scan_in |
+| Sign-off verdict | SIGNOFF PASS | OPEN: drc rule M4.S.2, a fault of the command (below) | PASS, 27 checks | not signed off: ir (2.35% on VDD), drc M4.S.2 (fault of the command) |
+| core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +15.8 ps (sign-off, demod-final-6) | +2.4 ps (sign-off, top-final-6) |
+| hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +12.2 ps (sign-off) | +8.7 ps (sign-off) |
+| Placed setup, SS | -34 ps or better | +20.3 ps (placement of slice-final-5) | +17.1 ps (placement of demod-final-6) | +17.1 ps (placement of top-final-6) |
+| cfg_clk | 1355.8 ps, synchronous | not used | not used | passes in the sign-off run |
+| Port budgets | sym_ 280, llr_ 300, est_ 340, axi_ 600 ps | half period each way | half period each way | pass in the sign-off run |
 | Carrier loop | at most 10 cycles | | 9 (proportional), 10 (integral), scripts/loop_latency_check | |
-| SLVT share | at most 35% | 17.6% | 19.4% | 4.1% |
+| SLVT share | at most 35% | 12.0% | 18.9% | 6.7% |
 | Outline | 2:1, long side east-west | 187.92 x 112.32 um | 84.67 x 248.40 um | 505.98 x 252.99 um |
-| Starting utilization | 60% slice, 62% demod | 60.3% | 62.4% | band 32.9% (open) |
+| Starting utilization | 60% slice, 62% demod | 60.3% | 62.4% | band 32.8% (open) |
 | Channels | at most 12 um | | | 11.98 um |
 | Routing layers | M1 to M6, top M1 to M7 | M6 | M6 | M7, 0 shapes on 2,636 reserved tracks |
-| Static IR drop | 1.0% partition, 1.5% top | 1.05% (sign-off, open) | passes (sign-off) | 5.27% VDD, 6.24% VSS (sign-off, open) |
+| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.92% (sign-off) | 2.35% on VDD at the clock roots (sign-off's analysis, open; VSS not analysed) |
 | Throughput | at least 1.4 Gbaud | | | 1.475 Gbaud (21,108 symbols in 21,108 cycles) |
-| Placed cells | about 272,000 in all | 47,481 | 70,932 | 24,231, so 285,087 in all |
-| Clock insertion, SS | about 200 ps in a partition | 212 to 231 ps, skew 18 ps | 243 to 264 ps, skew 21 ps | 447 to 481 ps, skew 34 ps (runs/clock_tree.rst) |
-| Scan | full scan, 4 chains a partition, 8 + 1 at the top | 4 chains shift | 4 chains shift | 9 chains shift, 43,907 flops (scripts/scan_shift_check) |
-| Mutants | 85% of 30, 70% of 20 | pass | 25 of 30 (open) | pass |
-| Coverage | 90% of lines and branches | pass | pass | 100% and 100% |
+| Placed cells | about 272,000 in all | 47,482 | 72,785 | 30,551, so 293,264 in all |
+| Clock insertion, SS | about 200 ps in a partition | 248 to 262 ps, skew 14 ps | 242 to 264 ps, skew 22 ps | 558 to 603 ps, skew 44 ps (runs/clock_tree.rst) |
+| Scan | full scan, 4 chains a partition, 8 + 1 at the top | 4 chains shift | 4 chains shift | 9 chains shift, 43,907 flops through the partitions (scripts/scan_shift_check) |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 27 of 30, 20 of 20 | 30 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
 
-runs/runs.csv has every run, and the records beside it say what each one decided. DELAY_TAPS is 8, set from the first synthesis (runs/synth_first.rst). The RTL has grown since, so the placed total is 4.8% over the planned 272,000.
+runs/runs.csv has every run, and the records beside it say what each one decided. DELAY_TAPS is 8, set from the first synthesis (runs/synth_first.rst). The RTL and the hold, slew and ECO buffers have grown since, so the placed total is 7.8% over the planned 272,000.
+
+## The fault of the sign-off command
+
+The slice's DRC counts 66 markers of rule M4.S.2, every one of them between a signal pin of a fakeram_256x64 or fakeregfile_128x64 abstract and the end of the same abstract's M4 supply rail. The kit's LEF draws the pins from 0 to 0.024 um and the rails from 0.048 um, so the gap is 24 nm against 40 nm in every such macro, whatever is placed or routed around it. The row in signoff/pending starts with 'tool:'. scripts/macro_pin_drc (`make check-macro-pins`) stands in: it merges the design's M4 with the abstracts' pin shapes and reports the width and spacing markers that the abstracts alone do not give. It finds none at any level, and it fails on the bad layout of tests/cases/macro_pin_drc (`make check-macro-pins-cases`).
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the review table (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size, the testbench (twelve runs, 12 s, 100% line and branch coverage), synthesis, floorplans, power grids, scan stitching, clock trees and routing at every level with no router violation, the partitions' LEF and Liberty views, and equivalence of both partitions' final netlists with their RTL. The RTL is frozen at commit 36020e8: a later RTL change names the report, review case or failing test that calls for it.
+Closed: the specification and interface (doc/), the review table (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size, the testbench (twelve runs, about 15 s, 100% line and branch coverage, mutants above the bar at every level), synthesis, floorplans, power grids, scan chains through the partitions, clock trees, routing with no router violation, a scripted ECO stage on the routed top, the partitions' LEF and Liberty views, the merged GDS, and the sign-off of the demod.
 
 Open, each with its figure in signoff/pending:
 
-- corr_slice: M4 spacing and width markers at the history macros' pins (DRC), one hold buffer's slew, IR drop of 1.05%.
-- demod: mutants at 25 of 30.
-- flatfish: equivalence and the RTL comparison on the 16 partition scan inputs that the chain stitching rewires (the fix is to concatenate the partitions' chains in the RTL); static IR drop of 5.3% and 6.2% against 1.5%, from single-width M7 straps; a whole sign-off run with the committed fixes for unread AXI bits, a crossing entry and the scan_in setup path; the band at 32.9% utilization, because the demod sets the die height; 65 logic cells in the channel beside the demod.
-- Every level: the runs/signoff.csv record, written only by a whole run with --record.
-- Flat timing across the hierarchy (runs/flat_timing.rst): hold -6.1 ps at FF inside the demod, which holds +5.7 ps alone, and setup -0.9 ps at SS from est_ready to the report's output clock gate.
-- The partitions' databases come from runs slice-final-4 and demod-final-5. The committed flow has changed since only in the clock step's hook for the top's cfg_clk balance, which does not act on a partition, and the partitions have not been rebuilt from it.
+- flatfish: static IR drop of 2.35% on VDD against 1.5%, at the core_clk and cfg_clk roots under the clock ports, at the north end of the channel between the slice columns. That channel had been left with one pair of M7 straps, so that the clock trunks keep M7 (runs/top_power_grid.rst). Keeping the straps in the channel that holds the clock ports is the fix; in a scratch build of that change the flow closed at +11.2 ps setup and +7.9 ps hold and sign-off passed grid, slack and electrical, but its drop analysis had not finished. The VSS analysis of the whole run had not finished either when this was written.
+- flatfish: DRC rule M4.S.2, 356 markers at the SRAM abstracts inside the four slices (the slice's (111.96, 73.79) is the top's (284.30, 249.80) in the mirrored u_slice1), the same fault of the command as the slice's.
+- corr_slice: DRC rule M4.S.2 inside the SRAM abstracts, a fault of the command (above).
+- Flat timing across the hierarchy (runs/flat_timing.rst): hold -5.9 ps at FF and -0.5 ps at SS inside the demod's demapper, where the demod alone holds +12.2 ps.
+- The top's band is at 32.8% utilization, because the demod's height sets the die height, and 70 logic cells sit in the channels.
+- No level has had a whole run without --record after its record was written, so the record check has been not applicable in the runs above.
 
 ## Building
 
@@ -54,11 +59,13 @@ The flow needs the tools in tools/README.rst, the sign-off command `signoff`, Op
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing, the early sign-off, the floorplan check and equivalence, judged against signoff/pending |
+| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending |
 | `make final-LEVEL` | synthesis to merged GDS of corr_slice, demod or flatfish |
 | `make views-LEVEL` | a partition's abstract LEF and Liberty at SS, TT and FF |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
-| `make checks` | four-state simulation, loop latency, scan shift, clock report and flat timing (scripts/) |
+| `make checks` | four-state simulation, loop latency, scan shift, clock report, flat timing and the macro pin check (scripts/) |
+| `make eco-flatfish` | the routed top's timing repair (flow/eco.tcl), ahead of its final stage |
+| `make sources-flatfish` | the SoC's feed points for the drop analysis, from the top's floorplan into signoff/flatfish_sources.toml |
 | `scripts/run_bench.sh` | the testbench in Verilator, one run per plusargs entry |
 | `python3 model/make_cases.py` | regenerates tests/cases from the reference model |
 
