@@ -1,4 +1,4 @@
-# channels nearly free of M7 straps
+# channels between partition columns nearly free of M7 straps
 # the clock trunks, the estimate links and AXI run north and south through
 # the channels between the partitions, where the cells draw little current,
 # so the M7 straps and their vias there are taken out again but for one pair
@@ -26,6 +26,28 @@ foreach column $columns {
   }
   set edge [expr {$edge eq "" ? $high : max($edge, $high)}]
 }
+
+# the channel under the clock ports keeps its straps: the clock roots and
+# the cfg_clk balance chain stand at the ports and draw the most current
+set ports_x {}
+foreach port_name {core_clk cfg_clk} {
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  lappend ports_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set trimmed {}
+foreach gap $gaps {
+  lassign $gap low high
+  set holds_port 0
+  foreach x $ports_x {
+    if {$x > $low && $x < $high} {
+      set holds_port 1
+    }
+  }
+  if {!$holds_port} {
+    lappend trimmed $gap
+  }
+}
+set gaps $trimmed
 
 # one pair of straps stays in each channel, the one nearest its middle, to
 # tie the channel's rails and straps to the feed points

@@ -1,6 +1,3 @@
-# the M7 straps leave the channels before the pins go in
-source $::env(LEVEL_DIR)/pdn_trim.tcl
-
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -38,3 +35,6 @@ place_pin -pin_name cfg_clk -layer M5 -location [list [expr {$clock_x + 0.96}] $
 # M5, since the strip between the die edge and the slices has few horizontal
 # tracks to bring them into it
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+
+# the M7 straps leave the channels, once the clock ports stand
+source $::env(LEVEL_DIR)/pdn_trim.tcl
