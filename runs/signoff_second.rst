@@ -90,7 +90,9 @@ into the run, and the run's verdict is not recorded here.
 A scratch build that keeps the straps in the channel under the clock ports
 closed at +11.2 ps setup and +7.9 ps hold in the flow (0 router
 violations); sign-off's grid, slack (36 of 36) and electrical checks passed
-on it, and its drop analysis had not finished either.
+on it, and its VDD analysis wrote a lowest voltage of 0.62335 V, 1.06% under
+0.63 V, at a filler in the strip east of the demod (494.3, 86.1), with no
+cell above 1.5%. Its VSS analysis had not finished.
 
 Not run
 -------
