@@ -3,14 +3,15 @@
 # against the synthesized netlist, guided by synthesis's stages, and that
 # netlist against the final one, register by register
 # arguments are the level, the build folder and the threads, and the Makefile
-# passes LEC_LIBS, LEC_FILES and LEC_BLACKBOXES
+# passes LEC_LIBS, LEC_FILES, LEC_BLACKBOXES and LEC_CLOCKS
 set -euo pipefail
 level=$1
 build=$2
 threads=$3
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
-# in the real folder with its inputs one level below
+# in the real folder with its inputs one level below, and reads the libraries
+# by their real paths, since a relative one counts from that folder
 work=$(realpath -m "$build/$level/lec")
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -45,8 +46,8 @@ job() {
     echo "  - [$candidate]"
     echo "verilog_design1_top: '$level'"
     echo "verilog_design2_top: '$level'"
-    echo "liberty_files: [$(printf "'%s', " $LEC_LIBS | sed 's/, $//')]"
-    echo "clock: [core_clk]"
+    echo "liberty_files: [$(printf "'%s', " $(realpath $LEC_LIBS) | sed 's/, $//')]"
+    echo "clock: [$(printf "%s, " ${LEC_CLOCKS:-core_clk} | sed 's/, $//')]"
     echo "threads: $threads"
     echo "budget_wall_s: 1800"
     echo "report_json: $name.json"
@@ -60,8 +61,14 @@ job() {
 # proof pairs registers by function (mode settled). In the second, the chains
 # add readers to registers that drive clock gate enables, which the control
 # rule would take for a hazard, although scan_en holds them unread.
+# a level with several clocks has its crossings checked by sign-off, so the
+# first proof leaves the control rule off there too
+several=()
+if [ $(echo ${LEC_CLOCKS:-core_clk} | wc -w) -gt 1 ]; then
+  several=("control_rule: off")
+fi
 job synth "'in/ref.v', 'in/ref.v.boxes'" "'in/synth.v', 'in/ref.v.boxes'" \
-  "golden_x: free" "coarse_cells: true" "hints: ['in/stages']" "mode: settled"
+  "golden_x: free" "coarse_cells: true" "hints: ['in/stages']" "mode: settled" "${several[@]}"
 job final "'in/synth.v'" "'in/final.v'" "constants: {scan_en: 0}" "control_rule: off"
 
 cd "$work"
