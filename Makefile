@@ -223,7 +223,8 @@ views-$(1): $$($(1)_B)/views/$(1).lef
 lec-$(1): $$($(1)_B)/final.odb
 	@echo "equivalence of $(1)"
 	@LEC_LIBS="$(SS_LIBS) $(call level_libs,$(1),SS)" LEC_FILES="$$(RTL_$(1))" \
-	  LEC_BLACKBOXES="$(BLOCKS_$(1))" $(call equivalence,$(1))
+	  LEC_BLACKBOXES="$(BLOCKS_$(1))" LEC_CLOCKS="$(if $(filter flatfish,$(1)),core_clk cfg_clk,core_clk)" \
+	  $(call equivalence,$(1))
 
 # floorplan and scan targets, on the placed design
 check-floorplan-$(1):
@@ -301,7 +302,7 @@ ci-early:
 ci-floorplan:
 	-$(MAKE) -k $(foreach level,$(LEVELS),check-floorplan-$(level))
 
-ci-lec: $(foreach level,$(PARTITIONS),lec-$(level))
+ci-lec: $(foreach level,$(LEVELS),lec-$(level))
 
 # sign-off of every level from a clean build, one whole run at a time, and
 # the project's own checks
