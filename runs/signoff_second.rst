@@ -85,7 +85,13 @@ is 0.615167 V at clkbuf_0_core_clk (204.6, 251.9), 2.35% under 0.63 V. All
 end of the channel between the slice columns, among the core_clk root and
 the thirteen BUFx12 of the cfg_clk balance, where the channel keeps one
 pair of M7 straps. The VSS analysis had not started an hour and a half
-into the run, and the run's verdict is not recorded here.
+into the run, with 15,600 VDD and 14,400 VSS feed points in the
+configuration, six times the first pass's; the run's verdict is not
+recorded here.
+
+Outside sign-off, ``make lec-flatfish`` proved the top's RTL equal to its
+synthesized netlist and that equal to the final one of top-final-6, in
+14 s, once the equivalence step read the partitions' views by real path.
 
 A scratch build that keeps the straps in the channel under the clock ports
 closed at +11.2 ps setup and +7.9 ps hold in the flow (0 router

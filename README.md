@@ -42,7 +42,7 @@ The slice's DRC counts 66 markers of rule M4.S.2, every one of them between a si
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the review table (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size, the testbench (twelve runs, about 15 s, 100% line and branch coverage, mutants above the bar at every level), synthesis, floorplans, power grids, scan chains through the partitions, clock trees, routing with no router violation, a scripted ECO stage on the routed top, the partitions' LEF and Liberty views, the merged GDS, and the sign-off of the demod.
+Closed: the specification and interface (doc/), the review table (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size, the testbench (twelve runs, about 15 s, 100% line and branch coverage, mutants above the bar at every level), synthesis, floorplans, power grids, scan chains through the partitions, clock trees, routing with no router violation, a scripted ECO stage on the routed top, equivalence of every level's final netlist with its RTL (in CI), the partitions' LEF and Liberty views, the merged GDS, and the sign-off of the demod.
 
 Open, each with its figure in signoff/pending:
 
