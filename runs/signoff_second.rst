@@ -69,7 +69,8 @@ rows. The run on top-final-5 then missed setup by 2.7 ps::
 and was stopped. The ECO stage now delays the clock of such a gate by one
 buffer when the registers behind it launch with room (top-final-6).
 
-The run on top-final-6 (commit dbbda48) passed every check but two::
+The run on top-final-6 (commit dbbda48) failed two of the checks that it
+finished::
 
   PASS  lvs          7 of 7 items passed, 1208 s
   PASS  slack        36 of 36 items passed

@@ -6,7 +6,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-6: the four slices (R0, MY, MX, R180), the demod on the east side, the band across the middle and the channels between them, with the partitions shown as their abstracts and the top's M7 straps left out. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-6. All three are drawn by flow/image.tcl.
 
-**Status: the demod is signed off (SIGNOFF PASS); the slice is at SIGNOFF OPEN on one fault of the sign-off command; the top is not signed off.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. The whole runs of the second pass are in runs/signoff_second.rst, and the figures below come from the databases built at commit dbbda48 (partitions at 49448d7, whose layout files have not changed since). Commit 506ce3c then gave the top's clock-port channel its M7 straps back against the drop; that layout has passed grid, slack and electrical in a scratch build, where sign-off's VDD analysis put its lowest cell 1.06% under 0.63 V (in the strip east of the demod), but it has had no whole run. The top's whole run on top-final-6 passed every check but two: static IR drop, with 2.35% on VDD against 1.5% at the clock roots at the north end of the middle channel, where the M7 straps had been thinned, and DRC rule M4.S.2 at the SRAM abstracts inside the slices, the same fault of the command as the slice's. LVS, equivalence, the RTL comparison, crossings, timing in both modes and mutants pass at the top.
+**Status: the demod is signed off (SIGNOFF PASS); the slice is at SIGNOFF OPEN on one fault of the sign-off command; the top is not signed off.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. The whole runs of the second pass are in runs/signoff_second.rst, and the figures below come from the databases built at commit dbbda48 (partitions at 49448d7, whose layout files have not changed since). Commit 506ce3c then gave the top's clock-port channel its M7 straps back against the drop; that layout has passed grid, slack and electrical in a scratch build, where sign-off's VDD analysis put its lowest cell 1.06% under 0.63 V (in the strip east of the demod), but it has had no whole run. The top's whole run on top-final-6 failed two of the checks it finished, and its drop analysis of VSS had not run when the session ended: static IR drop, with 2.35% on VDD against 1.5% at the clock roots at the north end of the middle channel, where the M7 straps had been thinned, and DRC rule M4.S.2 at the SRAM abstracts inside the slices, the same fault of the command as the slice's. LVS, equivalence, the RTL comparison, crossings, timing in both modes and mutants pass at the top.
 
 ## Targets and results
 
