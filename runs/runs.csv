@@ -34,3 +34,4 @@ demod,demod-final-6,final,10.3,0.0,12.3,1,0,10715.0,72785,0.189,2026-12-21,49448
 flatfish,top-final-4,final,8.2,0.0,7.5,461,0,4215.5,27377,0.053,2026-12-21,49448d7
 flatfish,top-final-5,final,2.3,0.0,9.1,472,0,4514.6,30436,0.067,2026-12-21,7cf245f
 flatfish,top-final-6,final,8.3,0.0,8.1,472,0,4524.3,30551,0.067,2026-12-22,dbbda48
+flatfish,top-final-7,final,11.2,0.0,7.9,129,0,4590.6,31520,0.077,2026-12-22,506ce3c

@@ -95,7 +95,7 @@ synthesized netlist and that equal to the final one of top-final-6, in
 14 s, once the equivalence step read the partitions' views by real path.
 
 A scratch build that keeps the straps in the channel under the clock ports
-closed at +11.2 ps setup and +7.9 ps hold in the flow (0 router
+(run top-final-7, commit 506ce3c) closed at +11.2 ps setup and +7.9 ps hold in the flow (0 router
 violations); sign-off's grid, slack (36 of 36) and electrical checks passed
 on it, and its VDD analysis wrote a lowest voltage of 0.62335 V, 1.06% under
 0.63 V, at a filler in the strip east of the demod (494.3, 86.1), with no

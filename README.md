@@ -6,7 +6,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-6: the four slices (R0, MY, MX, R180), the demod on the east side, the band across the middle and the channels between them, with the partitions shown as their abstracts and the top's M7 straps left out. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-6. All three are drawn by flow/image.tcl.
 
-**Status: the demod is signed off (SIGNOFF PASS); the slice is at SIGNOFF OPEN on one fault of the sign-off command; the top is not signed off.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. The whole runs of the second pass are in runs/signoff_second.rst, and the figures below come from the databases built at commit dbbda48 (partitions at 49448d7, whose layout files have not changed since). Commit 506ce3c then gave the top's clock-port channel its M7 straps back against the drop; that layout has passed grid, slack and electrical in a scratch build, where sign-off's VDD analysis put its lowest cell 1.06% under 0.63 V (in the strip east of the demod), but it has had no whole run. The top's whole run on top-final-6 failed two of the checks it finished, and its drop analysis of VSS had not run when the session ended: static IR drop, with 2.35% on VDD against 1.5% at the clock roots at the north end of the middle channel, where the M7 straps had been thinned, and DRC rule M4.S.2 at the SRAM abstracts inside the slices, the same fault of the command as the slice's. LVS, equivalence, the RTL comparison, crossings, timing in both modes and mutants pass at the top.
+**Status: the demod is signed off (SIGNOFF PASS); the slice is at SIGNOFF OPEN on one fault of the sign-off command; the top is not signed off.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. The whole runs of the second pass are in runs/signoff_second.rst, and the figures below come from the databases built at commit dbbda48 (partitions at 49448d7, whose layout files have not changed since). Commit 506ce3c then gave the top's clock-port channel its M7 straps back against the drop; that layout (run top-final-7, built in a scratch copy) has passed grid, slack and electrical, where sign-off's VDD analysis put its lowest cell 1.06% under 0.63 V (in the strip east of the demod), but it has had no whole run. The top's whole run on top-final-6 failed two of the checks it finished, and its drop analysis of VSS had not run when the session ended: static IR drop, with 2.35% on VDD against 1.5% at the clock roots at the north end of the middle channel, where the M7 straps had been thinned, and DRC rule M4.S.2 at the SRAM abstracts inside the slices, the same fault of the command as the slice's. LVS, equivalence, the RTL comparison, crossings, timing in both modes and mutants pass at the top.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ Closed: the specification and interface (doc/), the review table (doc/design_rev
 
 Open, each with its figure in signoff/pending:
 
-- flatfish: static IR drop of 2.35% on VDD against 1.5%, at the core_clk and cfg_clk roots under the clock ports, at the north end of the channel between the slice columns. That channel had been left with one pair of M7 straps, so that the clock trunks keep M7 (runs/top_power_grid.rst). Keeping the straps in the channel that holds the clock ports is the fix; in a scratch build of that change the flow closed at +11.2 ps setup and +7.9 ps hold and sign-off passed grid, slack and electrical; its VDD analysis wrote a lowest voltage 1.06% under 0.63 V, and the VSS analysis and the verdict had not come. The VSS analysis of the whole run had not finished either when this was written.
+- flatfish: static IR drop of 2.35% on VDD against 1.5%, at the core_clk and cfg_clk roots under the clock ports, at the north end of the channel between the slice columns. That channel had been left with one pair of M7 straps, so that the clock trunks keep M7 (runs/top_power_grid.rst). Keeping the straps in the channel that holds the clock ports is the fix; in run top-final-7, a scratch build of that change, the flow closed at +11.2 ps setup and +7.9 ps hold and sign-off passed grid, slack and electrical; its VDD analysis wrote a lowest voltage 1.06% under 0.63 V, and the VSS analysis and the verdict had not come. The VSS analysis of the whole run had not finished either when this was written.
 - flatfish: DRC rule M4.S.2, 356 markers at the SRAM abstracts inside the four slices (the slice's (111.96, 73.79) is the top's (284.30, 249.80) in the mirrored u_slice1), the same fault of the command as the slice's.
 - corr_slice: DRC rule M4.S.2 inside the SRAM abstracts, a fault of the command (above).
 - Flat timing across the hierarchy (runs/flat_timing.rst): hold -5.9 ps at FF and -0.5 ps at SS inside the demod's demapper, where the demod alone holds +12.2 ps.
