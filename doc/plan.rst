@@ -532,10 +532,10 @@ The specification's static drop of 2.5% a rail is shared between the levels, bec
    * - top
      - M7
      - 0.032
-     - 1.92
-     - VDD and VSS on the two free tracks of every tenth gap between reserved tracks, over the whole die
+     - 0.384
+     - VDD and VSS on the two free tracks of every second gap between reserved tracks, over the whole die but the channel between the slices and the demod, which keeps one pair
 
-The top's drop lies mostly in the narrow M7 straps. The SoC's M8 straps of each net are 20 um apart, so a strap segment is 20 um long, fed at both ends and loaded along its length. At 12.5 ohm/um (M7 at 32 nm, the platform's RC extraction rules) a segment has 250 ohm, and with straps 1.92 um apart its drop is 1.91 mV for each W/mm2 of power density. The top's share is therefore used up at 5.0 W/mm2. The slice's macros alone give 1.29 W/mm2 (2.5 mV). A partition's grid, fed at its M6 pins, drops about 0.26 mV for each W/mm2 in the rails, via stacks and M5 segments, and about 0.26 mV more beside a macro. Cell power is not known before the workload run, so these are hand estimates that sign-off replaces. If the measured density needs it, the M7 straps can be made denser at the top alone without changing any partition.
+The top's drop lies mostly in the narrow M7 straps. The SoC's M8 straps of each net are 20 um apart, so a strap segment is 20 um long, fed at both ends and loaded along its length. At 12.5 ohm/um (M7 at 32 nm, the platform's RC extraction rules) a segment has 250 ohm, and with straps 0.384 um apart its drop is 0.38 mV for each W/mm2 of power density. The top's share is therefore used up at about 25 W/mm2. The slice's macros alone give 1.29 W/mm2 (2.5 mV). A partition's grid, fed at its M6 pins, drops about 0.26 mV for each W/mm2 in the rails, via stacks and M5 segments, and about 0.26 mV more beside a macro. Cell power is not known before the workload run, so these are hand estimates that sign-off replaces. A first grid with straps 2.3 um apart dropped 5.3% in sign-off, because the drop concentrates at the slices and at the clock roots under the clock ports; the straps now stand in every second gap (runs/top_power_grid.rst).
 
 Vias from M6 to M7 need the DRC deck's V6 spacing, which is wider than the 34 nm in the technology LEF, so their cut pitch must be set above the default.
 
