@@ -98,7 +98,7 @@ Power feed points
 
 The SoC feeds VDD and VSS from horizontal M8 straps over the whole block, each net at a pitch of 20 um. The block is signed off with VDD straps at y = 10 + 20 n um and VSS straps at y = 20 + 20 n um, for n = 0 to 11, and the SoC must place its straps there or have the block's drop checked again. The block offers its supply on 32-nm M7 straps on the two free tracks of every second gap between reserved tracks, 0.384 um apart, except in the channel between the slices and the demod, which keeps one pair. signoff/flatfish_sources.toml lists the straps' positions, written from the floorplan by flow/flatfish/power_sources.tcl. Sign-off takes a source point at each crossing of an M8 strap with an M7 strap of the same net, 16,666 points for VDD and 15,384 for VSS. The static drop from those points to the cells and macro pins is held within the specification's 2.5% of 0.63 V, shared out as the plan gives (Power grid and IR drop).
 
-The SoC must land a V7 cut at each crossing. A single cut has 8.2 ohm in the platform's RC figures and carries about 0.12 mA at a power density of 2 W/mm2, which is about 1.0 mV. That drop, and the drop in the SoC's M8 and above, lie outside the block's budget. The block's macros draw 118 mW at the specification's figures. Cell power is taken from the workload run in sign-off.
+The SoC must land a V7 cut at each crossing. A single cut has 8.2 ohm in the platform's RC figures and carries about 0.024 mA at a power density of 2 W/mm2, which is about 0.2 mV. That drop, and the drop in the SoC's M8 and above, lie outside the block's budget. The block's macros draw 118 mW at the specification's figures. Cell power is taken from the workload run in sign-off.
 
 Partition views and top assembly
 --------------------------------
