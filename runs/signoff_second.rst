@@ -42,6 +42,11 @@ and 20 of 20, DRC and LVS clean. An earlier run on the same database had
 passed every check but the two pending rows that it had outgrown (the
 mutant row, after the boundary symbols of tb/README.rst, and the record
 row). The record check is not applicable in a run that writes the record.
+A last whole run without ``--record`` (into build/signoff_demod_final)
+judged it as well::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 flatfish
 --------
@@ -105,4 +110,5 @@ Not run
 -------
 
 The shift-mode runs of the partitions are part of each whole run. A whole
-run without ``--record`` after the last record was not made for any level.
+run without ``--record`` after the last record was made for the demod
+alone.

@@ -14,7 +14,7 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN: drc rule M4.S.2, a fault of the command (below) | PASS, 27 checks | not signed off: ir (2.35% on VDD), drc M4.S.2 (fault of the command) |
+| Sign-off verdict | SIGNOFF PASS | OPEN: drc rule M4.S.2, a fault of the command (below) | PASS, 28 checks (the record included) | not signed off: ir (2.35% on VDD), drc M4.S.2 (fault of the command) |
 | core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +15.8 ps (sign-off, demod-final-6) | +2.4 ps (sign-off, top-final-6) |
 | hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +12.2 ps (sign-off) | +8.7 ps (sign-off) |
 | Placed setup, SS | -34 ps or better | +20.3 ps (placement of slice-final-5) | +17.1 ps (placement of demod-final-6) | +17.1 ps (placement of top-final-6) |
@@ -51,7 +51,7 @@ Open, each with its figure in signoff/pending:
 - corr_slice: DRC rule M4.S.2 inside the SRAM abstracts, a fault of the command (above).
 - Flat timing across the hierarchy (runs/flat_timing.rst): hold -5.9 ps at FF and -0.5 ps at SS inside the demod's demapper, where the demod alone holds +12.2 ps.
 - The top's band is at 32.8% utilization, because the demod's height sets the die height, and 70 logic cells sit in the channels.
-- No level has had a whole run without --record after its record was written, so the record check has been not applicable in the runs above.
+- The slice and the top have had no whole run without --record since their records were written, so their record check has not been judged; the demod's last run judged it and passed.
 
 ## Building
 
