@@ -5,9 +5,9 @@ CHECK_PARTITIONS := corr_slice demod
 CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_TIMER="$(CHECK_TIMER)" \
   FLOW_HOME="$(FLOW_HOME)"
 
-.PHONY: checks check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing \
+.PHONY: checks check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing flat-timing-tables \
   check-macro-pins check-macro-pins-cases
-checks: check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing \
+checks: check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing flat-timing-tables \
   check-macro-pins-cases check-macro-pins
 
 # each check takes further options in a variable of its own, for example another case or output folder
@@ -81,11 +81,19 @@ FLAT_SPEFS = -=$(FLAT_SIGNOFF_flatfish)/parasitics/{CORNER}.spef \
   $(foreach slice,0 1 2 3,u_slice$(slice)=$(FLAT_SIGNOFF_corr_slice)/parasitics/{CORNER}.spef) \
   u_demod=$(FLAT_SIGNOFF_demod)/parasitics/{CORNER}.spef
 
-flat-timing:
-	@$(CHECK_ENV) FLAT_LEFS="$(TECH_LEF) $(SC_LEF) $(call check_macro_lefs,$(CHECK_MACROS))" \
+FLAT_COMMAND = $(CHECK_ENV) FLAT_LEFS="$(TECH_LEF) $(SC_LEF) $(call check_macro_lefs,$(CHECK_MACROS))" \
 	  FLAT_LIBS_SS="$(SS_LIBS) $(call check_macro_libs,$(CHECK_MACROS))" \
 	  FLAT_LIBS_FF="$(FF_LIBS) $(call check_macro_libs,$(CHECK_MACROS))" \
 	  scripts/flat_timing --top flatfish \
 	  $(foreach level,flatfish $(CHECK_PARTITIONS),--netlist $(FLAT_SIGNOFF_$(level))/layout/final.v) \
 	  $(foreach spef,$(FLAT_SPEFS),--spef $(spef)) \
-	  --sdc func=constraints/flatfish_func.sdc --sdc shift=constraints/flatfish_shift.sdc $(FLAT_OPTIONS)
+	  --sdc func=constraints/flatfish_func.sdc --sdc shift=constraints/flatfish_shift.sdc
+
+# the timer's own delay model, in which inputs of a gate that carry one signal
+# switch together
+flat-timing:
+	@$(FLAT_COMMAND) $(FLAT_OPTIONS)
+
+# each input of a gate on its own, as the Liberty tables and sign-off time them
+flat-timing-tables:
+	@$(FLAT_COMMAND) --hook $(CHECK_TIMER_TABLES_HOOK) --out build/checks/flat_timing_tables $(FLAT_OPTIONS)

@@ -43,6 +43,12 @@ foreach macro {fakeram_256x64 fakeregfile_128x64} {
   }
 }
 
+# a hook of the timer's own settings, such as its delay model
+if {$::env(FLAT_HOOK) ne ""} {
+  puts "hook $::env(FLAT_HOOK)"
+  source $::env(FLAT_HOOK)
+}
+
 # worst paths
 set setup [sta::format_time [sta::worst_slack_cmd max] 1]
 set hold [sta::format_time [sta::worst_slack_cmd min] 1]
