@@ -185,7 +185,10 @@ $$($(1)_B)/final.odb: $$($(1)_B)/final.stamp
 	  $$(call place_and_route,flow/final.tcl,$$($(1)_B)/logs/final.log)
 
 # a top takes its partitions' own GDS in place of their abstracts
-$$($(1)_B)/final.gds: $$($(1)_B)/final.odb flow/merge_gds.py $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/final.gds)
+$$($(1)_B)/gds.stamp: $$($(1)_B)/final.odb flow/merge_gds.py $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/final.gds) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),)
+
+$$($(1)_B)/final.gds: $$($(1)_B)/gds.stamp
 	@echo "GDS merge of $(1)"
 	@flow/locked.sh $$@ $$< $(PYTHON_EXE) flow/merge_gds.py $$($(1)_B)/final.def $$@ \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(SC_LEF) \
