@@ -23,6 +23,86 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
+# registers on port paths whose clock arrives late
+# sign-off holds their clock arrival at SS within a share of the period of
+# their mean. A register later than eco_port_skew_share of that bound takes
+# its clock from the net that drives its leaf buffer, one level up the tree.
+# The register's clock pin moves, so the two nets are routed again
+set rewired [dict create]
+if {[info exists eco_port_skew_share]} {
+  set skip {scan_en}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skip [get_full_name $source]
+    }
+  }
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $skip || [string match scan_* $name] || [string match *rst_n $name]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    if {[get_property -quiet $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] == 0 || ![string match SDF* [get_property $cell ref_name]]} {
+      continue
+    }
+    dict set registers [get_full_name $cell] [get_pins [get_full_name $cell]/CLK]
+  }
+  # the mean and the bound are each clock's
+  set totals [dict create]
+  set counts [dict create]
+  dict for {name clock_pin} $registers {
+    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+    if {![dict exists $totals $clock]} {
+      dict set totals $clock 0.0
+    }
+    dict incr counts $clock
+    dict set totals $clock [expr {[dict get $totals $clock] + [get_property $clock_pin arrival_max_rise]}]
+  }
+  set means [dict create]
+  set bounds [dict create]
+  dict for {clock count} $counts {
+    dict set means $clock [expr {[dict get $totals $clock] / $count}]
+    dict set bounds $clock [expr {$eco_port_skew_bound * [get_property [get_clocks $clock] period]}]
+    puts [format "eco: %s: %d port registers, mean clock arrival %.1f ps, bound %.1f ps" $clock $count [dict get $means $clock] [dict get $bounds $clock]]
+  }
+  dict for {name clock_pin} $registers {
+    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+    set mean [dict get $means $clock]
+    set bound [dict get $bounds $clock]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$arrival - $mean <= $eco_port_skew_share * $bound} {
+      continue
+    }
+    set register [[ord::get_db_block] findInst $name]
+    set iterm [$register findITerm CLK]
+    set leaf_net [$iterm getNet]
+    set leaf [lindex [lmap driver [$leaf_net getITerms] {expr {[$driver isOutputSignal] ? [$driver getInst] : [continue]}}] 0]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      puts [format "eco: %s clock at %+.1f ps from the mean, no buffer above it" $name [expr {$arrival - $mean}]]
+      continue
+    }
+    set upper_net [[$leaf findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper_net
+    dict set rewired [$leaf_net getName] $leaf_net
+    dict set rewired [$upper_net getName] $upper_net
+    puts [format "eco: %s clock at %+.1f ps from the mean, moved from %s to %s" $name [expr {$arrival - $mean}] [$leaf_net getName] [$upper_net getName]]
+  }
+}
+
 # clock gates short of setup at their enable take the SLVT cell of the same
 # size, which needs about 18 ps less setup at SS. repair_timing leaves the
 # cells of the clock network alone
@@ -140,6 +220,9 @@ foreach inst [[ord::get_db_block] getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $rewired {
+  dict set touched $name $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
