@@ -35,3 +35,4 @@ flatfish,top-final-4,final,8.2,0.0,7.5,461,0,4215.5,27377,0.053,2026-12-21,49448
 flatfish,top-final-5,final,2.3,0.0,9.1,472,0,4514.6,30436,0.067,2026-12-21,7cf245f
 flatfish,top-final-6,final,8.3,0.0,8.1,472,0,4524.3,30551,0.067,2026-12-22,dbbda48
 flatfish,top-final-7,final,11.2,0.0,7.9,129,0,4590.6,31520,0.077,2026-12-22,506ce3c
+flatfish,top-final-8,final,11.5,0.0,7.9,129,0,4590.5,31519,0.077,2026-12-22,afa79bd
