@@ -55,10 +55,14 @@ check-scan: check-scan-$(1)
 clock-report: clock-report-$(1)
 check-macro-pins: check-macro-pins-$(1)
 
-# M4 width and spacing that the design adds to the SRAM abstracts' pins and rails
+# M4 width and spacing that the design adds to the SRAM abstracts' pins and
+# rails, from the final DEF with the abstracts drawn from their LEF. The top
+# holds no SRAM of its own
 check-macro-pins-$(1):
-	@$$(CHECK_PYTHON) scripts/macro_pin_drc build/$(1)/final.gds --top $(1) \
-	  $$(foreach macro,$$(CHECK_MACROS),--macro $$(macro)) --report build/checks/macro_pins_$(1).txt
+	@$$(if $$(MACROS_$(1)),$$(CHECK_PYTHON) scripts/macro_pin_drc build/$(1)/final.def --top $(1) \
+	  --lyt $$(PLATFORM_DIR)/KLayout/asap7.lyt $$(foreach lef,$$(TECH_LEF) $$(SC_LEF) $$(call check_macro_lefs,$$(MACROS_$(1))),--lef $$(lef)) \
+	  $$(foreach macro,$$(MACROS_$(1)),--macro $$(macro)) --report build/checks/macro_pins_$(1).txt,\
+	  echo "check-macro-pins-$(1): not applicable, $(1) places no SRAM macro")
 
 check-scan-$(1):
 	@$$(CHECK_ENV) scripts/scan_shift_check $$(SCAN_NETLISTS_$(1)) $$(SCAN_OPTIONS)
