@@ -6,8 +6,10 @@ CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_TIME
   FLOW_HOME="$(FLOW_HOME)"
 
 .PHONY: checks check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing flat-timing-tables \
+  check-partition-drop check-partition-drop-cases \
   check-macro-pins check-macro-pins-cases
 checks: check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing flat-timing-tables \
+  check-partition-drop-cases check-partition-drop \
   check-macro-pins-cases check-macro-pins
 
 # each check takes further options in a variable of its own, for example another case or output folder
@@ -101,3 +103,26 @@ flat-timing:
 # each input of a gate on its own, as the Liberty tables and sign-off time them
 flat-timing-tables:
 	@$(FLAT_COMMAND) --hook $(CHECK_TIMER_TABLES_HOOK) --out build/checks/flat_timing_tables $(FLAT_OPTIONS)
+
+# drop of the top's M7 grid at the partitions' supply pins, with each partition's
+# current (its own sign-off run's power) drawn evenly from its pin crossings, at
+# the supply of sign-off's drop analysis (SS, 0.63 V) and the top's locked limit
+PARTITION_DROP_VOLTS := 0.63
+PARTITION_DROP_LIMIT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/flatfish.limits.toml)
+PARTITION_DROP = openroad -python -exit scripts/partition_drop.py --def build/flatfish/final.def \
+  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(call check_view_lefs,flatfish),--lef $(lef)) \
+  $(foreach part,$(CHECK_PARTITIONS),--partition $(part)=$(FLAT_SIGNOFF_$(part))/report.json) \
+  --volts $(PARTITION_DROP_VOLTS) --limit-pct $(PARTITION_DROP_LIMIT)
+
+check-partition-drop:
+	@$(PARTITION_DROP) --sources signoff/flatfish_sources.toml --report build/checks/partition_drop.txt 2>&1 | grep '^partition_drop'; \
+	  exit $${PIPESTATUS[0]}
+
+# the same with the feed points of every fifth row only, which must fail
+check-partition-drop-cases:
+	@mkdir -p build/checks
+	@python3 tests/cases/partition_drop/make_sources.py signoff/flatfish_sources.toml build/checks/partition_drop_sparse.toml
+	@if $(PARTITION_DROP) --sources build/checks/partition_drop_sparse.toml > build/checks/partition_drop_sparse.log 2>&1; then \
+	  echo "FAIL check-partition-drop-cases: the sparse feed points passed"; exit 1; \
+	else grep '^partition_drop: FAIL' build/checks/partition_drop_sparse.log && \
+	  echo "PASS check-partition-drop-cases: the sparse feed points failed as they must"; fi
