@@ -3,6 +3,44 @@ Flat timing across the hierarchy
 
 scripts/flat_timing reads the final netlists that sign-off wrote for the top, the slice (one netlist for all four instances) and the demod, links them flat under the top, reads each level's extracted SPEF with read_spef -path for every partition instance, and times the top's SDC in both modes at SS and FF.
 
+Third run
+---------
+
+On the sign-off databases of top-final-8, slice-final-5 and demod-final-6
+(``make flat-timing`` and ``make flat-timing-tables``). The second make
+target sources tools/timer_tables.tcl, which has the timer time each input
+of a gate on its own, as the Liberty tables and sign-off do; the first keeps
+the place-and-route timer's own model, in which inputs of one gate that
+carry one signal switch together.
+
+=====  ======  ======================  ======================
+Mode   Corner  Joint inputs            Each input on its own
+               (setup / hold)          (setup / hold)
+=====  ======  ======================  ======================
+func   SS      +1.6 / -0.5 ps          +14.7 / +18.1 ps
+func   FF      +140.0 / -5.9 ps        +140.2 / +7.8 ps
+shift  SS      +6386.6 / +18.1 ps      +6386.6 / +18.1 ps
+shift  FF      +6668.1 / +7.8 ps       +6668.1 / +7.8 ps
+=====  ======  ======================  ======================
+
+The hold misses of the second run come from that model, not from the
+hierarchy. On the worst path the launch register's QN drives the carry
+input CI of a full adder (_082173_), whose carry-out CON drives CI of the
+next adder (_096035_), whose SN reaches the capture register through an
+inverter. The model takes CI to CON as switching together with the adder's
+other inputs and gives 3.0 ps with a 6.9 ps slew, where the tables give
+11.1 ps and 20.6 ps; the sharper slew then gives the next adder's CI to SN
+arc -12.3 ps against +8.1 ps. The demod alone, timed by the same model on
+its own sign-off parasitics (its netlist and SPEF, its SDC at FF), reads
+the same -5.9 ps at that endpoint, and +20.4 ps with each input on its
+own; sign-off gives the demod +12.2 ps. The clock paths are the same flat
+and alone: after the common-path credit, the capture branch is 14.1 ps
+later than the launch branch in both.
+
+The rows flat_timing/func/FF/hold and flat_timing/func/SS/hold stay in
+signoff/pending with this cause. Sign-off times by the tables, and flat
+timing by the tables passes in every mode and corner.
+
 Second run
 ----------
 
