@@ -125,7 +125,7 @@ synth-$(1): $$($(1)_B)/synth.v
 
 # floorplan: outline, macros, pins, taps, grid and scan flops
 $$($(1)_B)/floorplan.stamp: $$($(1)_B)/synth.v $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b).lef) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $$($(1)_SDC_ALL) flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+	$$(call stamp,$$(filter-out FORCE,$$^) $$($(1)_SDC_ALL) flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macro_pin_vias.tcl \
 	  flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl \
 	  $$(wildcard flow/$(1)/pdn_trim.tcl),)
 

@@ -37,3 +37,8 @@ set clock_y [expr {0.012 + round(($middle - 0.012) / $track) * $track}]
 place_pin -pin_name core_clk -layer M4 -location [list 0.2 $clock_y] -pin_size {0.4 0.024}
 
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# the core's M5 straps cross the symbol buffer's macros at their pin edge,
+# where a V4 via on a rail end stood 37 nm from a signal pin
+source $::env(FLOW_DIR)/macro_pin_vias.tcl
+remove_vias_near_macro_pins 0.05
