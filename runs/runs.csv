@@ -36,3 +36,5 @@ flatfish,top-final-5,final,2.3,0.0,9.1,472,0,4514.6,30436,0.067,2026-12-21,7cf24
 flatfish,top-final-6,final,8.3,0.0,8.1,472,0,4524.3,30551,0.067,2026-12-22,dbbda48
 flatfish,top-final-7,final,11.2,0.0,7.9,129,0,4590.6,31520,0.077,2026-12-22,506ce3c
 flatfish,top-final-8,final,11.5,0.0,7.9,129,0,4590.5,31519,0.077,2026-12-22,afa79bd
+demod,demod-final-7,final,6.4,0.0,12.9,5,0,10622.6,72637,0.184,2026-12-22,06945a1
+flatfish,top-final-9,final,10.2,0.0,9.0,524,0,4080.3,24960,0.112,2026-12-22,06945a1
