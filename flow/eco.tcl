@@ -23,13 +23,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
-# registers on port paths whose clock arrives late
+# registers on port paths whose clock arrives late or early
 # sign-off holds their clock arrival at SS within a share of the period of
 # their mean. A register later than eco_port_skew_share of that bound takes
 # its clock from the net that drives its leaf buffer, one level up the tree.
-# The register's clock pin moves, so the two nets are routed again
-set rewired [dict create]
-if {[info exists eco_port_skew_share]} {
+# One earlier than that share gets clock buffers of its own in front of its
+# clock pin, or, behind a clock gate, in front of the gate's clock pin, one
+# for each eco_port_delay_step of its distance from the mean. Every net whose
+# pins move is routed again
+proc port_clock_pins {} {
   set skip {scan_en}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -60,7 +62,11 @@ if {[info exists eco_port_skew_share]} {
     }
     dict set registers [get_full_name $cell] [get_pins [get_full_name $cell]/CLK]
   }
-  # the mean and the bound are each clock's
+  return $registers
+}
+
+# the mean and the bound are each clock's
+proc port_clock_means {registers bound_share} {
   set totals [dict create]
   set counts [dict create]
   dict for {name clock_pin} $registers {
@@ -71,27 +77,148 @@ if {[info exists eco_port_skew_share]} {
     dict incr counts $clock
     dict set totals $clock [expr {[dict get $totals $clock] + [get_property $clock_pin arrival_max_rise]}]
   }
-  set means [dict create]
-  set bounds [dict create]
+  set result [dict create]
   dict for {clock count} $counts {
-    dict set means $clock [expr {[dict get $totals $clock] / $count}]
-    dict set bounds $clock [expr {$eco_port_skew_bound * [get_property [get_clocks $clock] period]}]
-    puts [format "eco: %s: %d port registers, mean clock arrival %.1f ps, bound %.1f ps" $clock $count [dict get $means $clock] [dict get $bounds $clock]]
+    set mean [expr {[dict get $totals $clock] / $count}]
+    set bound [expr {$bound_share * [get_property [get_clocks $clock] period]}]
+    dict set result $clock [list $mean $bound $count]
   }
+  return $result
+}
+
+# a list of the registers' distance from their clock's mean, widest first
+proc report_port_clocks {registers bound_share share} {
+  set stats [port_clock_means $registers $bound_share]
+  dict for {clock values} $stats {
+    lassign $values mean bound count
+    puts [format "eco: %s: %d port registers, mean clock arrival %.1f ps, bound %.1f ps" $clock $count $mean $bound]
+  }
+  set rows {}
   dict for {name clock_pin} $registers {
     set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
-    set mean [dict get $means $clock]
-    set bound [dict get $bounds $clock]
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if {$arrival - $mean <= $eco_port_skew_share * $bound} {
+    lassign [dict get $stats $clock] mean bound
+    lappend rows [list $name $clock [expr {[get_property $clock_pin arrival_max_rise] - $mean}] $bound]
+  }
+  set over 0
+  foreach row [lsort -real -decreasing -command {apply {{a b} {expr {abs([lindex $a 2]) < abs([lindex $b 2]) ? -1 : abs([lindex $a 2]) > abs([lindex $b 2]) ? 1 : 0}}}} $rows] {
+    lassign $row name clock offset bound
+    if {abs($offset) > $share * $bound} {
+      incr over
+      puts [format "eco: %s %s clock at %+.1f ps from the mean" $clock $name $offset]
+    }
+  }
+  puts "eco: $over port registers beyond [expr {round($share * 100)}]% of the bound"
+  return $stats
+}
+
+# a clock buffer in front of an input pin, placed at its cell
+proc clock_buffer_before {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block ${name}_clk]
+  $new_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $net $new_net]
+}
+
+set rewired [dict create]
+if {[info exists eco_port_skew_share]} {
+  set registers [port_clock_pins]
+  set stats [report_port_clocks $registers $eco_port_skew_bound $eco_port_skew_share]
+  set delay_master [[ord::get_db] findMaster $eco_skew_buffer]
+  # each register's clock, arrival and the unit that a delay goes in front
+  # of: the register itself, or the clock gate that drives its clock net
+  set arrivals [dict create]
+  set units [dict create]
+  dict for {name clock_pin} $registers {
+    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+    dict set arrivals $name [list $clock [get_property $clock_pin arrival_max_rise]]
+    set leaf_net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    set leaf [lindex [lmap driver [$leaf_net getITerms] {expr {[$driver isOutputSignal] ? [$driver getInst] : [continue]}}] 0]
+    if {$leaf ne "" && [string match ICG* [[$leaf getMaster] getName]]} {
+      dict lappend units gate:[$leaf getName] $name
+    } else {
+      dict lappend units register:$name $name
+    }
+  }
+  # delays for the early units, and the mean that they give, to a fixed
+  # point: a delayed group moves its clock's mean, and the others' distance
+  # from it
+  set steps [dict create]
+  dict for {unit names} $units {
+    dict set steps $unit 0
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    set totals [dict create]
+    set counts [dict create]
+    dict for {unit names} $units {
+      foreach name $names {
+        lassign [dict get $arrivals $name] clock arrival
+        dict incr counts $clock
+        if {![dict exists $totals $clock]} {
+          dict set totals $clock 0.0
+        }
+        dict set totals $clock [expr {[dict get $totals $clock] + $arrival + [dict get $steps $unit] * $eco_port_delay_step}]
+      }
+    }
+    set changed 0
+    dict for {unit names} $units {
+      set sum 0.0
+      foreach name $names {
+        lassign [dict get $arrivals $name] clock arrival
+        set sum [expr {$sum + $arrival}]
+      }
+      set mean [expr {[dict get $totals $clock] / [dict get $counts $clock]}]
+      set bound [lindex [dict get $stats $clock] 1]
+      set need [expr {$mean - $sum / [llength $names]}]
+      set count [expr {$need > $eco_port_skew_share * $bound ? max(1, round($need / $eco_port_delay_step)) : 0}]
+      if {$count != [dict get $steps $unit]} {
+        dict set steps $unit $count
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  set means [dict create]
+  dict for {clock total} $totals {
+    dict set means $clock [expr {$total / [dict get $counts $clock]}]
+    puts [format "eco: %s: mean clock arrival of the port registers %.1f ps once the early ones are delayed" $clock [dict get $means $clock]]
+  }
+  dict for {unit count} $steps {
+    if {$count == 0} {
       continue
     }
-    set register [[ord::get_db_block] findInst $name]
-    set iterm [$register findITerm CLK]
+    lassign [split $unit :] kind name
+    set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+    for {set step 0} {$step < $count} {incr step} {
+      foreach net [clock_buffer_before $iterm $delay_master ${name}_port_delay$step] {
+        dict set rewired [$net getName] $net
+      }
+    }
+    puts [format "eco: %s %s, %d port registers from %+.1f ps of the mean: %d buffers in front of its clock pin" $kind $name \
+      [llength [dict get $units $unit]] [expr {[lindex [dict get $arrivals [lindex [dict get $units $unit] 0]] 1] - [dict get $means [lindex [dict get $arrivals [lindex [dict get $units $unit] 0]] 0]]}] $count]
+  }
+  # late registers, against the mean that the delays give
+  dict for {name values} $arrivals {
+    lassign $values clock arrival
+    set offset [expr {$arrival - [dict get $means $clock]}]
+    if {$offset <= $eco_port_skew_share * [lindex [dict get $stats $clock] 1]} {
+      continue
+    }
+    set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
     set leaf_net [$iterm getNet]
     set leaf [lindex [lmap driver [$leaf_net getITerms] {expr {[$driver isOutputSignal] ? [$driver getInst] : [continue]}}] 0]
     if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
-      puts [format "eco: %s clock at %+.1f ps from the mean, no buffer above it" $name [expr {$arrival - $mean}]]
+      puts [format "eco: %s clock at %+.1f ps from the mean, no buffer above it" $name $offset]
       continue
     }
     set upper_net [[$leaf findITerm A] getNet]
@@ -99,7 +226,7 @@ if {[info exists eco_port_skew_share]} {
     $iterm connect $upper_net
     dict set rewired [$leaf_net getName] $leaf_net
     dict set rewired [$upper_net getName] $upper_net
-    puts [format "eco: %s clock at %+.1f ps from the mean, moved from %s to %s" $name [expr {$arrival - $mean}] [$leaf_net getName] [$upper_net getName]]
+    puts [format "eco: %s clock at %+.1f ps from the mean, moved from %s to %s" $name $offset [$leaf_net getName] [$upper_net getName]]
   }
 }
 
@@ -247,3 +374,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco.spef
 read_spef $results/eco.spef
 report_stage eco
+if {[info exists eco_port_skew_share]} {
+  report_port_clocks [port_clock_pins] $eco_port_skew_bound $eco_port_skew_share
+}

@@ -22,3 +22,6 @@ set eco_skew_room 40
 # bound takes its clock from one level higher in the tree
 set eco_port_skew_share 0.6
 set eco_port_skew_bound 0.05
+# an early register gets one clock buffer for each step of its distance from
+# the mean (about the delay of the RVT buffer at SS, with one register or a clock gate as its load)
+set eco_port_delay_step 30
