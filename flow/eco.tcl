@@ -199,8 +199,11 @@ if {[info exists eco_port_skew_share]} {
     }
     lassign [split $unit :] kind name
     set iterm [[[ord::get_db_block] findInst $name] findITerm CLK]
+    # the new cells' and nets' names keep to letters, digits and underscores,
+    # which every parasitics reader takes without escapes
+    regsub -all {[^A-Za-z0-9_]} $name _ stem
     for {set step 0} {$step < $count} {incr step} {
-      foreach net [clock_buffer_before $iterm $delay_master ${name}_port_delay$step] {
+      foreach net [clock_buffer_before $iterm $delay_master ${stem}_port_delay$step] {
         dict set rewired [$net getName] $net
       }
     }
