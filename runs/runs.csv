@@ -39,3 +39,4 @@ flatfish,top-final-8,final,11.5,0.0,7.9,129,0,4590.5,31519,0.077,2026-12-22,afa7
 demod,demod-final-7,final,6.4,0.0,12.9,5,0,10622.6,72637,0.184,2026-12-22,06945a1
 flatfish,top-final-9,final,10.2,0.0,9.0,524,0,4080.3,24960,0.112,2026-12-22,06945a1
 flatfish,top-final-10,final,5.4,0.0,9.0,524,0,4082.6,24995,0.111,2026-12-22,f2dbbb9
+flatfish,top-final-11,final,5.4,0.0,9.0,524,0,4082.6,24995,0.111,2026-12-22,a85e3a8
