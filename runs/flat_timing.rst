@@ -3,6 +3,39 @@ Flat timing across the hierarchy
 
 scripts/flat_timing reads the final netlists that sign-off wrote for the top, the slice (one netlist for all four instances) and the demod, links them flat under the top, reads each level's extracted SPEF with read_spef -path for every partition instance, and times the top's SDC in both modes at SS and FF.
 
+Fourth run
+----------
+
+On the sign-off databases of top-final-11, slice-final-5 and demod-final-7,
+built at commit a85e3a8 (``make flat-timing`` and ``make
+flat-timing-tables``, each about two minutes):
+
+=====  ======  ======================  ======================
+Mode   Corner  Joint inputs            Each input on its own
+               (setup / hold)          (setup / hold)
+=====  ======  ======================  ======================
+func   SS      -14.6 / +10.2 ps        +12.3 / +21.2 ps
+func   FF      +142.6 / 0.0 ps         +142.9 / +8.9 ps
+shift  SS      +6365.6 / +21.2 ps      +6365.6 / +21.2 ps
+shift  FF      +6653.5 / +8.9 ps       +6653.5 / +8.9 ps
+=====  ======  ======================  ======================
+
+With each input on its own, as sign-off times, flat timing passes in every
+mode and corner: setup +12.3 ps at SS and hold +8.9 ps at FF, against
+sign-off's +12.4 / +12.6 ps in the demod and the top's own figures.
+
+In the place-and-route timer's joint-input model the demod of demod-final-7
+misses setup by 14.6 ps at SS, from u_demod/u_equalizer.real_middle_q[110]
+through four full adders (sum arcs of 117 to 135 ps) into
+real_late_q[26]$_DFF_P_, behind the equalizer's second clock gate; FF hold
+reads 0.0 ps at u_demapper.g_points[4].g_group[2].along[2]. The demod
+alone, its own netlist and sign-off SPEF under its own SDC in the same
+model (``scripts/flat_timing --top demod``), reads the same -14.6 ps at the
+same endpoint and 0.0 ps hold, so the hierarchy adds nothing. The row
+flat_timing/func/SS/setup stands in signoff/pending with this cause; the
+hold rows of the third run are closed by this layout, whose hold is not
+negative in either model.
+
 Third run
 ---------
 
