@@ -101,7 +101,7 @@ rebuilt machine's commit a85e3a8::
 
 Setup +13.1 ps at SS and hold +8.9 ps at FF (from an ``--only
 clocks,slack,electrical`` run on the same layout, which passed all three).
-Every check up to drc passed, 28 in all, and lock, placement, size,
+Every check up to drc passed, 26 in all, and lock, placement, size,
 structure, grid, crossings, design, equiv, bench, electrical, corners,
 macros, coverage, exceptions, constrained, sdc, gatesim and routing among
 them. The drop analysis of VDD wrote its lowest voltage at the node where

@@ -6,7 +6,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-11: the four slices (R0, MY, MX, R180), the demod on the east side, the band across the middle and the channels between them, with the partitions shown as their abstracts and the top's M7 straps left out. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-7. All three are drawn by flow/image.tcl.
 
-**Status: corr_slice and demod are signed off (SIGNOFF PASS, 28 checks each). The top, flatfish, has passed 28 checks of its whole run, DRC, LVS, timing in both modes, clocks and equivalence among them; its drop analysis fails on a fault of the sign-off command (below), and that check, the levels check and the run's verdict had not come when this was written.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. The figures below come from the whole sign-off runs on the databases built at commit a85e3a8 (runs slice-final-5, demod-final-7 and top-final-11; runs/signoff_third.rst), on a machine where every level was rebuilt from the committed files.
+**Status: corr_slice and demod are signed off (SIGNOFF PASS, 28 checks each). The top, flatfish, has passed 26 checks of its whole run, DRC, LVS, timing in both modes, clocks and equivalence among them; its drop analysis fails on a fault of the sign-off command (below), and that check, the levels check and the run's verdict had not come when this was written.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. The figures below come from the whole sign-off runs on the databases built at commit a85e3a8 (runs slice-final-5, demod-final-7 and top-final-11; runs/signoff_third.rst), on a machine where every level was rebuilt from the committed files.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | not yet judged: 28 checks passed, ir open on a fault of the command (below) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | not yet judged: 26 checks passed, ir open on a fault of the command (below) |
 | core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +12.4 ps (sign-off, demod-final-7) | +13.1 ps (sign-off, top-final-11) |
 | hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +12.6 ps (sign-off) | +8.9 ps (sign-off) |
 | Placed setup, SS | -34 ps or better | +20.3 ps (placement) | +17.3 ps (placement) | +29.5 ps (placement) |
