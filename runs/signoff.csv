@@ -27,3 +27,19 @@ demod,setup_slack_ns,0.015791
 demod,synth_cells,63087
 demod,timed_endpoints,44850
 demod,wire_length_um,367829
+flatfish,bench_cycles,21108
+flatfish,bench_symbols,21108
+flatfish,cell_area_um2,4082.56
+flatfish,core_area_um2,126373
+flatfish,die_area_um2,128008
+flatfish,excepted_endpoints,33
+flatfish,exceptions,6
+flatfish,hold_slack_ns,0.008911
+flatfish,max_delays_ns,10.6779
+flatfish,period_ns,0.6779
+flatfish,power_mw,10.3332
+flatfish,setup_slack_ns,0.013053
+flatfish,symbol_rate_gbaud,1.47514
+flatfish,synth_cells,17136
+flatfish,timed_endpoints,23888
+flatfish,wire_length_um,225616
