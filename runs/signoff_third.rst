@@ -57,7 +57,9 @@ The whole run on the rebuilt machine (without ``--record``)::
   PASS  record       16 of 16 items passed, 0 s
   SIGNOFF PASS corr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-with the same figures as below. Earlier, a whole run without ``--record``
+with the same figures as below. A whole run on the machine rebuilt from
+commit b334c76 (-j 13, 21:40 to 22:08 UTC on 2026-12-22) gave SIGNOFF
+PASS with 28 checks and the same figures again. Earlier, a whole run without ``--record``
 on the second pass's GDS tried the
 M4.S.2 row again and found the same 66 markers (SIGNOFF OPEN, 27 passed,
 the record check among them). On the GDS with empty SRAM cells, first
@@ -82,39 +84,59 @@ The whole run on its new GDS::
 Setup +12.4 ps at SS, hold +12.6 ps at FF, IR drop 0.86%, 64.7 mW
 (demod-final-7). The whole run on the rebuilt machine, without
 ``--record``, gave the same figures and SIGNOFF PASS with 28 checks, the
-record check among them.
+record check among them, and so did a whole run on the machine rebuilt
+from commit b334c76 (-j 13, 22:09 to 22:38 UTC on 2026-12-22).
 
 flatfish
 --------
 
-The whole run on top-final-11 (``--record``, -j 14), started at the
-rebuilt machine's commit a85e3a8::
+The first whole run on top-final-11 (``--record``, -j 14, on an earlier
+machine at commit a85e3a8) passed every check up to drc, 26 in all, and
+was still in its drop analysis when that session ended. Its analysis of
+VDD had written its lowest voltage at the node where it drew u_slice2's
+whole current, 3.94% under 0.63 V, and signoff/pending listed that as a
+'tool:' row. It gave no verdict.
 
-  PASS  parasitics   3 of 3 items passed, 173 s
-  PASS  slack        36 of 36 items passed, 178 s
-  PASS  clocks       16 of 16 items passed, 543 s
-  PASS  power        4 of 4 items passed, 662 s
-  PASS  mutants      2 of 2 items passed, 1139 s
-  PASS  lvs          7 of 7 items passed, 1558 s
-  PASS  rtl          6 of 6 items passed, 1752 s
-  PASS  drc          3 of 3 items passed, 2494 s
+The second whole run on top-final-11 (``--record``, -j 14), on a machine
+where every level was rebuilt from commit b334c76 (layout files as at
+a85e3a8; flow reports equal to top-final-11's), started on 2026-12-22 at
+21:01 UTC. The partitions' whole runs above were made while it went, from
+21:40 and 22:09, to use the cores that its drop analysis left idle::
 
-Setup +13.1 ps at SS and hold +8.9 ps at FF (from an ``--only
-clocks,slack,electrical`` run on the same layout, which passed all three).
-Every check up to drc passed, 26 in all, and lock, placement, size,
-structure, grid, crossings, design, equiv, bench, electrical, corners,
-macros, coverage, exceptions, constrained, sdc, gatesim and routing among
-them. The drop analysis of VDD wrote its lowest voltage at the node where
-it draws u_slice2's current, 3.94% under 0.63 V (u_slice3 3.94%, u_slice0
-and u_slice1 3.02%, u_demod 1.50%), and 1.11% at the top's own cells
-(FILLER_502_1901 at (103.76, 136.89) um). Sign-off draws each partition's
-whole current at that one node at the instance's centre, where a few M6
-pin stripes cross, while the layout feeds each partition through about
-10,000 crossings of the top's M7 straps over its pins; the row
-flatfish:ir:drop/* in signoff/pending is a 'tool:' row, and
-scripts/partition_drop.py stands in (0.776% at worst). The VSS analysis,
-the levels check and the verdict had not come when this record was
-written.
+  PASS  parasitics   3 of 3 items passed, 62 s
+  PASS  slack        36 of 36 items passed, 63 s
+  PASS  clocks       16 of 16 items passed, 210 s
+  PASS  power        4 of 4 items passed, 281 s
+  PASS  mutants      2 of 2 items passed, 566 s
+  PASS  lvs          7 of 7 items passed, 676 s
+  PASS  rtl          6 of 6 items passed, 697 s
+  PASS  drc          3 of 3 items passed, 1003 s
+  PASS  ir           2 of 2 items passed, 17492 s
+          note: static, with ideal supplies: VDD at the 16666 points of power.sources; VSS at the 15384 points of power.sources
+          note: nothing fails under the pending row flatfish:ir:drop/* in signoff 1.6d: remove the row if its fault is mended
+  FAIL  levels       0 of 2 items passed, 0 s
+          fail corr_slice: no run of its own has judged this GDS; see 'signoff help levels'
+          fail demod: no run of its own has judged this GDS; see 'signoff help levels'
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL flatfish (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Lock, placement, size, structure, crossings, grid, equiv, electrical,
+design, corners, bench, coverage, macros, exceptions, constrained, gatesim,
+sdc and routing passed as well. Setup +13.1 ps at SS, hold +8.9 ps at FF,
+10.3 mW of the top's own cells, 1.475 Gbaud. The drop analysis gave 0.437%
+on VDD at clkbuf_3_1_0_core_clk (397.71, 166.05) um and 0.449% on VSS at
+clkbuf_leaf_8_core_clk (100.01, 126.36) um, against 1.5%, so the 'tool:'
+row is gone from signoff/pending. It took almost five hours, most of them
+in one core's work after each net's solve.
+
+The levels check failed because no partition run existed when the top's
+run began: the partitions' runs, SIGNOFF PASS on the same GDS (its sha256
+in the top's report.json equals the one in each partition's), ended at
+22:08 and 22:38. ``signoff run signoff/flatfish.toml --only levels --out
+...`` after both passed 2 of 2 items. The rows flatfish:levels:corr_slice
+and flatfish:levels:demod in signoff/pending carry this miss until a whole
+run of the top follows the partitions' runs; that run has not been made.
 
 Own checks on top-final-11
 --------------------------

@@ -6,7 +6,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-11: the four slices (R0, MY, MX, R180), the demod on the east side, the band across the middle and the channels between them, with the partitions shown as their abstracts and the top's M7 straps left out. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-7. All three are drawn by flow/image.tcl.
 
-**Status: corr_slice and demod are signed off (SIGNOFF PASS, 28 checks each). The top, flatfish, has passed 26 checks of its whole run, DRC, LVS, timing in both modes, clocks and equivalence among them; its drop analysis fails on a fault of the sign-off command (below), and that check, the levels check and the run's verdict had not come when this was written.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. The figures below come from the whole sign-off runs on the databases built at commit a85e3a8 (runs slice-final-5, demod-final-7 and top-final-11; runs/signoff_third.rst), on a machine where every level was rebuilt from the committed files.
+**Status: corr_slice and demod are signed off (SIGNOFF PASS, 28 checks each). The top, flatfish, passed 28 of the 29 checks that its whole run judged, DRC, LVS, timing in both modes, clocks, equivalence and the drop analysis (0.45%) among them; the run's verdict is SIGNOFF FAIL on the levels check alone, because the partitions' own whole runs were made while the top's run was going, so that none had judged their GDS when it began. `--only levels` after them passes, and the two rows stand in signoff/pending. A whole run of the top made after the partitions' runs, which takes about five hours (most of it the drop analysis), has not been made.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. The figures below come from the whole sign-off runs on the databases built at commit b334c76, whose layout files are those of a85e3a8 (runs slice-final-5, demod-final-7 and top-final-11; runs/signoff_third.rst), on a machine where every level was rebuilt from the committed files.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | not yet judged: 26 checks passed, ir open on a fault of the command (below) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | FAIL on levels alone (run order, above); 28 checks passed |
 | core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +12.4 ps (sign-off, demod-final-7) | +13.1 ps (sign-off, top-final-11) |
 | hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +12.6 ps (sign-off) | +8.9 ps (sign-off) |
 | Placed setup, SS | -34 ps or better | +20.3 ps (placement) | +17.3 ps (placement) | +29.5 ps (placement) |
@@ -26,7 +26,7 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 | Starting utilization | 60% slice, 62% demod | 60.3% | 62.4% | band 32.8% (open) |
 | Channels | at most 12 um | | | 11.98 um |
 | Routing layers | M1 to M6, top M1 to M7 | M6 | M6 | M7, 0 nets on 2,636 reserved M7 tracks |
-| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.86% (sign-off) | 1.11% at the top's own cells on VDD (sign-off); 3.94% at the node where sign-off draws u_slice2's current, a fault of the command; 0.776% at the partitions' pins by scripts/partition_drop.py |
+| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.86% (sign-off) | 0.45% on VSS, 0.44% on VDD (sign-off); 0.776% at the partitions' pins by scripts/partition_drop.py |
 | Throughput | at least 1.4 Gbaud | | | 1.475 Gbaud (21,108 symbols in 21,108 cycles) |
 | Placed cells | about 272,000 in all | 47,482 | 72,637 | 24,995, so 287,560 in all |
 | Clock insertion, SS | about 200 ps in a partition | 248 to 262 ps, skew 14 ps | 254 to 271 ps, skew 17 ps | 573 to 604 ps, skew 31 ps (runs/clock_tree.rst) |
@@ -36,9 +36,9 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 
 runs/runs.csv has every run, and the records beside it say what each one decided. DELAY_TAPS is 8, set from the first synthesis (runs/synth_first.rst). The RTL and the hold, slew and ECO buffers have grown since, so the placed total is 5.7% over the planned 272,000.
 
-## A fault of the sign-off command: the top's drop analysis
+## The top's drop analysis
 
-Sign-off's drop analysis of the top draws each partition's whole current, taken from that partition's own run, at one node at the instance's centre, which only the few M6 pin stripes that cross there feed. In the layout each partition takes its current through about 10,000 crossings of the top's M7 straps over its pin stripes. That node reads 3.94% on VDD in u_slice2 (run top-final-11), against the top's 1.5%, while the top's own cells reach 1.11% at most. The row in signoff/pending starts with 'tool:'. scripts/partition_drop.py (`make check-partition-drop`) stands in: it solves the top's M7 grid from the feed points of signoff/flatfish_sources.toml, with each partition's current from its own sign-off run drawn evenly from its pin crossings, and reports the drop at the partitions' pins; the partitions' own runs judge the drop inside them (0.75% and 0.86%). It gives 0.776% at worst (VSS, at u_slice3's south edge), and it fails on the sparse feed points of tests/cases/partition_drop (`make check-partition-drop-cases`).
+In the third pass's first whole run of the top, sign-off's drop analysis drew each partition's whole current at one node at the instance's centre and read 3.94% there on VDD, and signoff/pending listed that as a fault of the command. The whole run on top-final-11 made with signoff 1.6d on this machine passes it: 0.437% on VDD at clkbuf_3_1_0_core_clk (397.71, 166.05) um and 0.449% on VSS at clkbuf_leaf_8_core_clk (100.01, 126.36) um, against 1.5%, fed at the 16,666 and 15,384 points of signoff/flatfish_sources.toml. The run said that nothing failed under the 'tool:' row, which is therefore gone. scripts/partition_drop.py (`make check-partition-drop`) stays as an own check of the drop at the partitions' pins, with each partition's current from its own sign-off run drawn evenly from its pin crossings under the top's M7 straps: 0.776% at worst (VSS, at u_slice3's south edge). It fails on the sparse feed points of tests/cases/partition_drop (`make check-partition-drop-cases`).
 
 ## What is closed and what is open
 
@@ -46,7 +46,7 @@ Closed: the specification and interface (doc/), the review table (doc/design_rev
 
 Open, each with its figure in signoff/pending:
 
-- flatfish: the verdict of its whole run, which was still in its drop analysis when this was written (VDD analysed, VSS not yet), and the 'tool:' row of that analysis (above).
+- flatfish: its whole run's verdict is SIGNOFF FAIL on the levels check alone (flatfish:levels:corr_slice and flatfish:levels:demod in signoff/pending): the partitions' whole runs, SIGNOFF PASS on the same GDS, ended at 22:08 and 22:38 while the top's run had begun at 21:01. A whole run of the top after them has not been made.
 - Flat timing across the hierarchy (runs/flat_timing.rst): with each input of a gate timed on its own, as the Liberty tables and sign-off time, it passes in both modes at SS and FF (setup +12.3 ps, hold +8.9 ps). In the place-and-route timer's own joint-input model, setup misses by 14.6 ps at SS inside the demod's equalizer, where the demod alone reads the same in that model.
 - The top's band is at 32.8% utilization, because the demod's height sets the die height, and 46 logic cells sit in the channels.
 
