@@ -38,7 +38,7 @@ runs/runs.csv has every run, and the records beside it say what each one decided
 
 ## The top's drop analysis
 
-In the third pass's first whole run of the top, sign-off's drop analysis drew each partition's whole current at one node at the instance's centre and read 3.94% there on VDD, and signoff/pending listed that as a fault of the command. The whole run on top-final-11 made with signoff 1.6d on this machine passes it: 0.437% on VDD at clkbuf_3_1_0_core_clk (397.71, 166.05) um and 0.449% on VSS at clkbuf_leaf_8_core_clk (100.01, 126.36) um, against 1.5%, fed at the 16,666 and 15,384 points of signoff/flatfish_sources.toml. The run said that nothing failed under the 'tool:' row, which is therefore gone. scripts/partition_drop.py (`make check-partition-drop`) stays as an own check of the drop at the partitions' pins, with each partition's current from its own sign-off run drawn evenly from its pin crossings under the top's M7 straps: 0.776% at worst (VSS, at u_slice3's south edge). It fails on the sparse feed points of tests/cases/partition_drop (`make check-partition-drop-cases`).
+In the third pass's first whole run of the top, sign-off's drop analysis drew each partition's whole current at one node at the instance's centre and read 3.94% there on VDD, and signoff/pending listed that as a fault of the command. The second whole run on top-final-11 (signoff 1.6d, runs/signoff_third.rst) passes it: 0.437% on VDD at clkbuf_3_1_0_core_clk (397.71, 166.05) um and 0.449% on VSS at clkbuf_leaf_8_core_clk (100.01, 126.36) um, against 1.5%, fed at the 16,666 and 15,384 points of signoff/flatfish_sources.toml. The run said that nothing failed under the 'tool:' row, which is therefore gone. scripts/partition_drop.py (`make check-partition-drop`) stays as an own check of the drop at the partitions' pins, with each partition's current from its own sign-off run drawn evenly from its pin crossings under the top's M7 straps: 0.776% at worst (VSS, at u_slice3's south edge). It fails on the sparse feed points of tests/cases/partition_drop (`make check-partition-drop-cases`).
 
 ## What is closed and what is open
 
