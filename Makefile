@@ -245,9 +245,12 @@ run-$(1):
 	@$$($(1)_ENV) STAGE=$$(STAGE) $$(call place_and_route,$$(SCRIPT),$$($(1)_B)/logs/run.log)
 
 # pictures
-$$($(1)_B)/%.png: $$($(1)_B)/%.odb flow/image.tcl
-	@$$($(1)_ENV) STAGE=$$* IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+# the cells' units come from the netlist and KLayout draws them, because the
+# layout viewer can't colour instances without its window
+$$($(1)_B)/%.png: $$($(1)_B)/%.odb flow/image.tcl flow/image.py
+	@$$($(1)_ENV) STAGE=$$* IMAGE_DATA=$$($(1)_B)/$$*_image.txt \
 	  openroad -exit -no_init -threads 1 flow/image.tcl > $$($(1)_B)/logs/image_$$*.log 2>&1
+	@$(PYTHON_EXE) flow/image.py $$($(1)_B)/$$*_image.txt $$@ >> $$($(1)_B)/logs/image_$$*.log 2>&1
 
 # a picture of every stage built so far
 image-$(1): $$(patsubst %.odb,%.png,$$(wildcard $(foreach stage,$(STAGES),$$($(1)_B)/$(stage).odb)))
@@ -262,6 +265,11 @@ sources-flatfish: $(flatfish_B)/floorplan.odb
 	@mkdir -p $(flatfish_B)/logs
 	@$(flatfish_ENV) SOURCES_FILE=$(CURDIR)/signoff/flatfish_sources.toml \
 	  openroad -exit -no_init -threads 1 flow/flatfish/power_sources.tcl > $(flatfish_B)/logs/power_sources.log 2>&1
+
+# pictures of the final layouts for the documents
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.png)
+	for level in $(LEVELS); do cp $(BUILD)/$$level/final.png doc/images/$$level.png; done
 
 include scripts/checks.mk
 
