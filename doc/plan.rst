@@ -353,7 +353,9 @@ Coordinates are in um from the die's south-west corner, and each position is the
      - (475.800, 2.16)
      - 11.928 x 240.84
 
-The band's middle, and the clock root, is at (193.02, 122.58), the centre of channel 1 and of the die's height. The channels are plain and hold only repeaters and port cells. Rows in them, as in the slice's pair channels, must still get taps, because tap insertion skips rows beside macros that are shorter than its default minimum.
+The band's middle, and the clock root, is at (193.02, 122.58), the centre of channel 1 and of the die's height. The outline as built follows from the partitions' measured sizes (runs/flatfish_floorplan.rst). The demod, 248.40 um tall with a 1.08-um clearance above and below and one pin pitch, sets the core height at 250.83 um, because two rows of slices (112.32 um each) and a band sized for the top's cells at 60% would need only about 239 um. The 2:1 condition then gives a die of 505.98 x 252.99 um, and the band is what the slices leave of the core: 407.16 um (core width less the demod and its channels) by 26.19 um (core height less two slices). The top's 3,500 um2 of cells at the floorplan fill 32.8% of it. scripts/check_floorplan.tcl holds the band to this derived size and its utilization to at most 60%.
+
+The channels are plain. Channel 1 carries the north and south ports' nets (estimate link, AXI, clocks, resets and scan) to the band and holds no cell. A hard placement blockage covers it outside the band, and its rows and their taps are removed before the grid, so the port registers, the clock roots and the repeaters of these nets stand in the band. Channel 2 holds no logic. It keeps its rows under a soft blockage, because the clock, the resets and scan reach the LLR port registers in channel 3 only around the demod, through channel 2 and the rows above and below the demod, and their repeaters stand there. runs/top_channels.rst gives the layouts that led to this. Rows in channels 2 and 3, as in the slice's pair channels, must still get taps, because tap insertion skips rows beside macros that are shorter than its default minimum.
 
 Correlator slice
 ^^^^^^^^^^^^^^^^

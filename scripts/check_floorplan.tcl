@@ -24,7 +24,7 @@ if {![dict exists $targets $level]} {
 }
 set target [dict get $targets $level]
 set utilization_tolerance 2.0
-set band_tolerance 10.0
+set band_slack 0.1
 set slvt_limit 35.0
 set eco_density_limit 50.0
 set eco_reach 15.0
@@ -81,10 +81,6 @@ proc is_fill {master} {
 
 proc is_tap {master} {
   return [string match TAPCELL* [$master getName]]
-}
-
-proc is_repeater {master} {
-  return [regexp {^(BUF|INV|HB|CKINV|TAP|TIE|FILL|DECAP)} [$master getName]]
 }
 
 proc box_of {object} {
@@ -770,34 +766,85 @@ if {$level eq "flatfish"} {
   verdict channels [expr {[llength $wide] == 0}] \
     "channels of [join [lmap {name gap} $gaps {format "%s %.3f" $name $gap}] {, }] um, at most $channel_limit[expr {[llength $wide] ? "; too wide: $wide" : ""}]"
 
+  # band
+  # the demod's height and the 2:1 outline fix the die height, so the band is
+  # what the two rows of slices leave of the core, and its utilization follows
+  # from that size rather than from a target of its own
   set band [list $core_lx [lindex $place_box(u_slice2) 3] [lindex $place_box(u_demod) 0] [lindex $place_box(u_slice0) 1]]
   lassign $band blx bly bux buy
+  set slice_height [expr {[lindex $place_box(u_slice0) 3] - [lindex $place_box(u_slice0) 1]}]
+  set derived_height [expr {$core_uy - $core_ly - 2 * $slice_height}]
+  set derived_width [expr {[lindex $place_box(u_demod) 0] - $core_lx}]
+  verdict band/size [expr {abs($buy - $bly - $derived_height) <= $band_slack && abs($bux - $blx - $derived_width) <= $band_slack}] \
+    [format "band %.3f x %.3f um, derived from the outline %.3f x %.3f um" \
+      [expr {$bux - $blx}] [expr {$buy - $bly}] $derived_width $derived_height]
   set band_area [expr {($bux - $blx) * ($buy - $bly)}]
   set start [expr {100.0 * $cell_area / $band_area}]
-  verdict utilization/band [expr {abs($start - $wanted) <= $band_tolerance}] \
-    [format "top cells of %.0f um2 are %.1f%% of the %.1f x %.1f um band, target about %.0f%%" \
-      $cell_area $start [expr {$bux - $blx}] [expr {$buy - $bly}] $wanted]
+  verdict utilization/band [expr {$start <= $wanted}] \
+    [format "top cells of %.0f um2 are %.1f%% of the band's %.0f um2, at most %.0f%%" \
+      $cell_area $start $band_area $wanted]
 
   set channel_boxes [list \
     [list [lindex $place_box(u_slice0) 2] $core_ly [lindex $place_box(u_slice1) 0] $bly] \
     [list [lindex $place_box(u_slice0) 2] $buy [lindex $place_box(u_slice1) 0] $core_uy] \
     [list [lindex $place_box(u_slice1) 2] $core_ly [lindex $place_box(u_demod) 0] $bly] \
     [list [lindex $place_box(u_slice1) 2] $buy [lindex $place_box(u_demod) 0] $core_uy]]
-  set logic {}
-  foreach inst $cells {
-    if {[is_repeater [$inst getMaster]]} {
-      continue
-    }
-    set center [center_of $inst]
-    foreach channel $channel_boxes {
-      if {[inside $center $channel]} {
-        lappend logic [$inst getName]
+  # channels
+  # the middle channel is plain: a hard placement blockage covers it outside
+  # the band, and no cell but taps and fill stands in it. The demod channel
+  # holds no logic, only repeaters of the nets that pass the demod on their way
+  # to the east channel
+  set middle_boxes [lrange $channel_boxes 0 1]
+  set demod_boxes [lrange $channel_boxes 2 3]
+  set unblocked {}
+  foreach channel $middle_boxes {
+    lassign $channel clx cly cux cuy
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} {
+        continue
+      }
+      set box [$blockage getBBox]
+      lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}] lx ly ux uy
+      if {$lx <= $clx + 0.001 && $ly <= $cly + 0.001 && $ux >= $cux - 0.001 && $uy >= $cuy - 0.001} {
+        set covered 1
         break
       }
     }
+    if {!$covered} {
+      lappend unblocked [format "(%.1f %.1f %.1f %.1f)" {*}$channel]
+    }
   }
-  verdict keepout/channels [expr {[llength $logic] == 0}] \
-    "[llength $logic] cells other than repeaters in the channels between partitions[expr {[llength $logic] ? ": [lrange $logic 0 3]" : ""}]"
+  verdict keepout/blockage [expr {[llength $unblocked] == 0}] \
+    "hard placement blockages over the middle channel outside the band[expr {[llength $unblocked] ? "; not covered: $unblocked" : ""}]"
+  set in_middle {}
+  set in_demod {}
+  set repeaters 0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAP|FILL|DECAP)} $master]} {
+      continue
+    }
+    set center [center_of $inst]
+    foreach channel $middle_boxes {
+      if {[inside $center $channel]} {
+        lappend in_middle [$inst getName]
+      }
+    }
+    foreach channel $demod_boxes {
+      if {[inside $center $channel]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+          incr repeaters
+        } else {
+          lappend in_demod [$inst getName]
+        }
+      }
+    }
+  }
+  verdict keepout/channels [expr {[llength $in_middle] == 0 && [llength $in_demod] == 0}] \
+    [format "%d cells in the middle channel%s, %d logic cells and %d repeaters in the demod channel%s" \
+      [llength $in_middle] [expr {[llength $in_middle] ? " ([lrange $in_middle 0 3])" : ""}] \
+      [llength $in_demod] $repeaters [expr {[llength $in_demod] ? " ([lrange $in_demod 0 3])" : ""}]]
 
   set middle_x [expr {([lindex $place_box(u_slice0) 2] + [lindex $place_box(u_slice1) 0]) / 2}]
   set middle_y [expr {($bly + $buy) / 2}]

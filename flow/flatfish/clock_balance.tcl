@@ -28,7 +28,11 @@ set port [$block findBTerm cfg_clk]
 set port_net [$port getNet]
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {[$port_box yMin] - 2 * $dbu}]
+
+# the channel below the port is blocked, so the chain starts in the band's
+# top row, straight below the port
+set band_top [[[$block findInst u_slice0] getBBox] yMin]
+set port_y [expr {$band_top - 2 * $dbu}]
 
 # the chain goes between the port and everything that the port drove, and
 # grows at the port end one buffer at a time

@@ -8,9 +8,14 @@ dict for {name place} $slice_places {
 place_macro -macro_name u_demod -location [list $demod_x $demod_y] -orientation R0 -exact
 
 # channels
-# the channels between partitions keep only repeaters and port cells, so the
-# global placer is kept out of them and the band holds the top's logic
-foreach {lx ux} [list $middle_channel_lx $middle_channel_ux $demod_channel_lx $demod_channel_ux] {
-  create_blockage -region [list $lx $core_ly $ux $band_ly] -soft
-  create_blockage -region [list $lx $band_uy $ux $core_uy] -soft
-}
+# the middle channel carries the north and south ports' nets to the band. A
+# hard blockage keeps every cell out of it, so the port registers and the
+# clock roots stand in the band. The demod channel keeps soft blockages and its
+# rows, because the clock and the resets reach the LLR port registers east of
+# the demod only around it, through that channel and the rows above and below
+# the demod
+create_blockage -region [list $middle_channel_lx $core_ly $middle_channel_ux $band_ly]
+create_blockage -region [list $middle_channel_lx $band_uy $middle_channel_ux $core_uy]
+create_blockage -region [list $demod_channel_lx $core_ly $demod_channel_ux $band_ly] -soft
+create_blockage -region [list $demod_channel_lx $band_uy $demod_channel_ux $core_uy] -soft
+

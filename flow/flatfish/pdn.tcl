@@ -1,3 +1,35 @@
+# channel rows
+# the middle channel holds no cells, so the row pieces that tap insertion left
+# in it go, with their taps, before the follow-pin rails are drawn from the rows
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channel_boxes {}
+lappend channel_boxes [list $middle_channel_lx $core_ly $middle_channel_ux $band_ly]
+lappend channel_boxes [list $middle_channel_lx $band_uy $middle_channel_ux $core_uy]
+set rows_removed 0
+set taps_removed 0
+foreach channel $channel_boxes {
+  lassign [lmap value $channel {expr {round($value * $dbu)}}] lx ly ux uy
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] >= $lx && [$box xMax] <= $ux && [$box yMax] > $ly && [$box yMin] < $uy} {
+      odb::dbInst_destroy $inst
+      incr taps_removed
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $lx && [$box xMax] <= $ux && [$box yMax] > $ly && [$box yMin] < $uy} {
+      odb::dbRow_destroy $row
+      incr rows_removed
+    }
+  }
+}
+puts "flatfish: $rows_removed rows and $taps_removed taps taken out of the channels"
+
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -9,8 +41,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # blockage is half a wire wide: any wire on the track still overlaps it, and
 # pdngen then keeps its vias on the neighbouring tracks, which it refuses next
 # to a full-width blockage
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set m7 [[ord::get_db_tech] findLayer M7]
 set track_pitch 0.064
 set track_offset 0.016
