@@ -315,15 +315,28 @@ ci-floorplan:
 
 ci-lec: $(foreach level,$(LEVELS),lec-$(level))
 
-# sign-off of every level from a clean build, one whole run at a time, and
-# the project's own checks
-.PHONY: signoff
-signoff: views-corr_slice views-demod final-flatfish sources-flatfish
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
-	done; \
+# sign-off of every level from a clean build
+# the partitions are built and judged side by side, and the top after them,
+# because the top's levels check wants each partition's own run on the same
+# GDS. The top's drop analysis keeps one core busy for hours, so the top's run
+# is started last with the whole machine
+SIGNOFF_THREADS_corr_slice ?= 7
+SIGNOFF_THREADS_demod ?= 7
+SIGNOFF_THREADS_flatfish ?= 14
+SIGNOFF_OPTIONS ?= --record
+
+.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) $(SIGNOFF_OPTIONS)
+
+signoff:
+	$(MAKE) -j 2 views-corr_slice views-demod
+	$(MAKE) final-flatfish sources-flatfish
+	status=0; \
+	$(MAKE) -j 2 -k signoff-corr_slice signoff-demod || status=1; \
+	$(MAKE) signoff-flatfish || status=1; \
 	$(MAKE) checks || status=1; \
-	exit $${status:-0}
+	exit $$status
 
 FORCE:
 
