@@ -277,36 +277,31 @@ include scripts/checks.mk
 # each level goes through detailed routing as far as it can, and the gate
 # then judges what the flow reached against signoff/pending
 CI_OUT := $(BUILD)/signoff_ci
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-lec
+.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-lec \
+  $(foreach level,$(LEVELS),ci-signoff-$(level) ci-early-$(level))
+
+# the sign-off checks on the RTL and the flow need nothing of each other, and
+# the levels' checks neither, so they run side by side
 ci:
 	status=0; \
-	$(MAKE) ci-signoff || status=1; \
-	$(MAKE) ci-flow; \
-	$(MAKE) ci-early || status=1; \
-	$(MAKE) ci-floorplan; \
-	$(MAKE) -k ci-lec || status=1; \
+	$(MAKE) -j 4 -k ci-signoff ci-flow || status=1; \
+	$(MAKE) -j 4 -k ci-early ci-floorplan ci-lec || status=1; \
 	tclsh .ci/flow_gate.tcl $(BUILD) || status=1; \
 	exit $$status
 
-ci-signoff:
-	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$$level || status=1; \
-	done; \
-	exit $$status
+ci-signoff: $(foreach level,$(LEVELS),ci-signoff-$(level))
+$(foreach level,$(LEVELS),ci-signoff-$(level)): ci-signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$*
 
 ci-flow:
-	-$(MAKE) -k views-corr_slice views-demod
+	-$(MAKE) -k -j 2 views-corr_slice views-demod
 	-$(MAKE) -k eco-flatfish
 
-ci-early:
-	status=0; \
-	for level in $(LEVELS); do \
-	  database=$(BUILD)/$$level/place.def; \
-	  if [ ! -e $$database ]; then database=$(BUILD)/$$level/synth.v; fi; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --early $$database --out $(CI_OUT)/$$level.early || status=1; \
-	done; \
-	exit $$status
+ci-early: $(foreach level,$(LEVELS),ci-early-$(level))
+$(foreach level,$(LEVELS),ci-early-$(level)): ci-early-%:
+	database=$(BUILD)/$*/place.def; \
+	if [ ! -e $$database ]; then database=$(BUILD)/$*/synth.v; fi; \
+	signoff run signoff/$*.toml -j $(THREADS) --early $$database --out $(CI_OUT)/$*.early
 
 # the gate reads each level's report, and a check that cannot run leaves
 # its reason there
