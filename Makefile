@@ -272,6 +272,7 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.png)
 	for level in $(LEVELS); do cp $(BUILD)/$$level/final.png doc/images/$$level.png; done
 
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # continuous integration
 # each level goes through detailed routing as far as it can, and the gate

@@ -62,6 +62,7 @@ The flow needs the tools in tools/README.rst (which also says which tool runs ea
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
 | `make checks` | four-state simulation, loop latency, reset gate, scan shift, clock report, flat timing in both delay models (`flat-timing`, `flat-timing-tables`), the partitions' drop at the top (`check-partition-drop`) and the macro pin check, each with its bad-input case where it has one (scripts/) |
 | `make eco-flatfish` | the routed top's timing repair (flow/eco.tcl), ahead of its final stage |
+| `make handoff` | the hand-off views of every level in build/handoff/LEVEL/: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, and SDC for each mode and corner written out resolved from the final database (doc/integration.rst) |
 | `make sources-flatfish` | the SoC's feed points for the drop analysis, from the top's floorplan into signoff/flatfish_sources.toml |
 | `scripts/run_bench.sh` | the testbench in Verilator, one run per plusargs entry |
 | `python3 model/make_cases.py` | regenerates tests/cases from the reference model |
