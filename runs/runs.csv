@@ -40,3 +40,4 @@ demod,demod-final-7,final,6.4,0.0,12.9,5,0,10622.6,72637,0.184,2026-12-22,06945a
 flatfish,top-final-9,final,10.2,0.0,9.0,524,0,4080.3,24960,0.112,2026-12-22,06945a1
 flatfish,top-final-10,final,5.4,0.0,9.0,524,0,4082.6,24995,0.111,2026-12-22,f2dbbb9
 flatfish,top-final-11,final,5.4,0.0,9.0,524,0,4082.6,24995,0.111,2026-12-22,a85e3a8
+flatfish,top-final-12,final,7.1,0.0,8.0,553,0,4275.3,27367,0.060,2026-12-23,2ecdf2a

@@ -4,7 +4,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 ![flatfish, routed](doc/images/flatfish.png)
 
-The picture is the routed top level of run top-final-11. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-7 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
+The picture is the routed top level of run top-final-12. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-7 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
 
 **Status: corr_slice and demod are signed off (SIGNOFF PASS, 28 checks each). The top, flatfish, passed 28 of the 29 checks that its whole run judged, DRC, LVS, timing in both modes, clocks, equivalence and the drop analysis (0.45%) among them; the run's verdict is SIGNOFF FAIL on the levels check alone, because the partitions' own whole runs were made while the top's run was going, so that none had judged their GDS when it began. `--only levels` after them passes, and the two rows stand in signoff/pending. A whole run of the top made after the partitions' runs, which takes about five hours (most of it the drop analysis), has not been made.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. The figures below come from the whole sign-off runs on the databases built at commit b334c76, whose layout files are those of a85e3a8 (runs slice-final-5, demod-final-7 and top-final-11; runs/signoff_third.rst), on a machine where every level was rebuilt from the committed files.
 
