@@ -113,3 +113,26 @@ Second review
      - high
      - Arriving data symbols are discarded until a superframe start that finds the buffer below full, with a sticky flag. Each buffered symbol carries its settings, and the first data symbol of every superframe is marked on the LLR link
      - credits: overflow, realignment on llr_sof, STICKY.BUFFER_OVERFLOW
+
+Changes during closure
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Under soft blockages the placer put the AXI slave's port logic and the cfg_clk reset synchronizer (42 cells) in channel 1 beside the north ports, and the clock roots and port buffers stood there too, so the channel was not plain
+     - medium
+     - Channel 1 gets hard blockages and loses its rows and taps, so the port registers, the clock roots and every repeater of the north and south ports' nets stand in the band. Channel 2 keeps its rows for the repeaters of the nets that pass the demod to channel 3, and holds no logic
+     - scripts/check_floorplan.tcl keepout/blockage and keepout/channels (fail on top-final-11, pass on top-final-12); runs/top_channels.rst
+   * - C2
+     - The plan sized the band for 60% utilization, but the demod's height fixes the die height under the 2:1 outline, so the band comes out 26.19 um high and 32.8% full, and a check against 60% can never pass
+     - low
+     - The band's size is derived from the outline (core height less two slices, core width less the demod and its channels), and its utilization is held to at most 60%
+     - scripts/check_floorplan.tcl band/size and utilization/band; plan, Top level
