@@ -1,0 +1,102 @@
+Equalizer: constant flops in the carry-save pipeline
+====================================================
+
+Cause
+-----
+
+In the joint-input model of the place-and-route timer, the demod of
+demod-final-7 missed setup at SS by 14.6 ps on its own sign-off netlist and
+parasitics, from u_equalizer.real_middle_q[110] through four full adders into
+real_late_q[26]::
+
+  103.2  376.3 v u_equalizer.real_middle_q[110]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+  120.1  496.4 ^ _074187_/SN (FAx1_ASAP7_75t_R)
+  117.4  613.8 v _074189_/SN (FAx1_ASAP7_75t_L)
+  134.8  748.6 ^ _074192_/SN (FAx1_ASAP7_75t_R)
+  121.6  870.2 v _104340_/SN (FAx1_ASAP7_75t_R)
+         -14.6   slack (VIOLATED)
+
+No full adder of the netlist has two inputs on one net (0 of 5,281), and the
+Booth rows already carry an inverted sign bit with one offset constant, so
+sign extension is not the cause. The adder _074187_ takes real_middle_q[110],
+[138] and [166] (bit 26 of middle rows 3 to 5), and all three flops have their
+D tied low. The first stage reduces 28-bit rows, and its tree leaves bits
+constant where the rows are zero-padded, where a carry row takes a zero at
+bit 0, and at the top bits of the offset constant. Synthesis keeps every
+register, so 87 of the 448 bits of each middle register and 3 of the 112 bits
+of each late register were flops with a constant D. The timer takes such
+flops as one signal, and the adders that two or three of them reach get arcs
+with inputs that switch together (27.6 ps more on the B to SN arc of _074189_).
+The failing path arrived 75.7 ps later than by the Liberty tables. Of the 94 full adders with such arcs, 80 were in the
+equalizer, 10 in the demapper and 4 in the derotator.
+
+Fix
+---
+
+The equalizer finds the constant bits of its middle and late rows at
+elaboration, by following the grouping of demod_csa_tree on known bits, and
+registers only the others (362 of 448 bits and 101 of 112 bits for each of
+the real and imaginary parts). The constant bits are wired into the next
+tree, where synthesis folds them. A SAT proof on the elaborated equalizer,
+with every flop cut, showed all 194 bits constant at the values used, and the
+same proof fails when a live bit is claimed constant. One bit of each middle
+row set (row 9, bit 24, now real_middle_q[231] and imag_middle_q[231]) is
+constant only because a half adder's sum and carry meet again in one
+majority, which the known-bit rule does not follow. Synthesis still ties its
+D, and it reaches no adder together with another constant flop.
+
+Results
+-------
+
+The new build is /var/cache/flatfish/hA/demod. The sign-off parasitics and
+netlist of the new layout come from ``signoff run --only parasitics,slack``
+(/var/cache/flatfish/hA_signoff_timing), and the demod alone was timed on them
+as ``scripts/flat_timing --top demod`` does, under the demod's functional SDC.
+
+===========================================  ====================  ====================
+Figure                                       demod-final-7         new build
+===========================================  ====================  ====================
+Registers, synthesis                         11,396                11,200
+Full adders, synthesis                       5,281                 5,016
+Constant flops in the equalizer              180                   2
+Full adders with joint arcs                  94                    14
+Equalizer middle to late, SS setup (joint)   -14.6 ps              +35.6 ps
+Equalizer middle to late, SS setup (tables)  +35.0 ps              +35.6 ps
+Equalizer, worst SS setup (joint / tables)   -14.6 / +17.5 ps      +20.7 / +21.0 ps
+Demod alone, SS setup (joint)                -14.6 ps              +5.7 ps
+Demod alone, SS setup (tables)               +12.3 ps              +5.7 ps
+Demod alone, FF hold (joint)                 0.0 ps                +9.7 ps
+Demod alone, FF hold (tables)                +12.7 ps              +12.2 ps
+Sign-off slack, setup / hold                 +12.4 / +12.6 ps      +5.8 / +12.2 ps
+===========================================  ====================  ====================
+
+On the synthesized netlists with ideal clocks, the second stage reads
++36.3 ps in the joint model and +109.2 ps by the tables before, and +106.5 ps
+in both after. The equalizer no longer holds an adder with joint arcs. The
+remaining 14 are in the demapper (g_multiple[*].g_product.q_product and
+i_product) and in the derotator (real_rows_q, imag_rows_q), whose registers
+also hold constant bits.
+
+The testbench (12 runs), coverage (100% of 555 lines and 173 branches),
+mutants (27 of 30, 20 of 20), the design, rtl and equiv checks pass on the
+new RTL and build (/var/cache/flatfish/hA_signoff), and both equivalence
+proofs of ``make lec-demod`` end with exit 0.
+
+Open
+----
+
+The demod's worst setup path is now u_demapper.split_final[2][0][0] to
+difference[2][16], a ripple carry, at +5.7 ps in both models. The same group
+was the worst by the tables before (+12.3 ps from split_final[1][1][0]). The
+RTL change does not reach it. In the new synthesis and repair its launch flop
+is an LVT cell (71.4 ps from clock to QN, against 57.0 ps for the SLVT flop
+before), and the clocks of both ends differ by about the same as before
+(37.1 ps against 40.0 ps), so the loss is in the cells that the flow chose. FF hold in the
+joint model is worst at u_demapper.g_multiple[7].g_product.q_product[1] to
+g_points[4].g_group[2].along[2] (+9.7 ps, +12.2 ps by the tables), which a
+constant flop of the demapper launches. The same change in the demapper,
+derotator and phase detector (597 constant flops in all) was not made.
+
+Not run on the new build: a whole sign-off run of the demod, its views, and
+the flat timing of the top (``make flat-timing`` and ``make
+flat-timing-tables``), which needs a top built on the new views.
