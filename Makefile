@@ -338,3 +338,6 @@ FORCE:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# the functional ECO of the slice, as a patch on a copy of the sources
+include eco/eco.mk

@@ -212,6 +212,22 @@ scan_out[3:0]        out    chain outputs
 
 pilot_chip, pilot_rot, pilot_first and pilot_slot are valid with pilot_valid, and the slice takes pilot_first and pilot_slot at chip 0. A field is dumped only if its chip 0 arrived after the last reset. A sum read is sampled at edge X and its data is driven from edge X + 4. The dump of a field holds the sum macro's read port from the cycle after its last tail chip for 16 * DELAY_TAPS cycles, and a sum read sampled in that window is dropped. A history read of the macro that the dump is writing waits until the field's writes end, and any request that arrives while a history read waits is dropped, so results stay in request order. At most one history read is outstanding. A request sampled at edge X is lost if ctl_reset is high at any of the edges X to X + 3.
 
+ECO revision
+^^^^^^^^^^^^
+
+In the ECO revision est_spare is the slice's overflow flag (specification, Superframe sums, ECO revision). It comes from the same register as in the base revision and changes only at a rising edge of core_clk.
+
+======================================================  =======================
+Event                                                   est_spare
+======================================================  =======================
+a sum update saturates either component of a word       set
+the first word of a superframe's first field is summed  cleared
+ctl_reset high at edge X                                cleared from edge X + 1
+none of these                                           holds its value
+======================================================  =======================
+
+Every other port behaves as in the base revision. The top passes the four flags into bits 3:0 of each report trailer.
+
 Demodulator (demod)
 -------------------
 

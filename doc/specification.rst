@@ -98,6 +98,28 @@ Each dumped value A (in-phase and quadrature alike) updates the sum word w in th
 
 The word holds S sign-extended to 32 bits, quadrature in 63:32 and in-phase in 31:0. Wrapping is the base revision's behaviour.
 
+Superframe sums, ECO revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO revision rounds each field value to nearest with ties to even, and saturates the sums where the base revision wraps them. With s = SUM_SHIFT, the s low bits of A are dropped:
+
+::
+
+  K = A >>> s
+  R = A - K * 2^s
+  V = K + 1                  if R > 2^(s-1), or if R = 2^(s-1) and K is odd
+  V = K                      otherwise
+  S = V                      for the first field of a superframe
+  S = sat_24(S_old + V)      for every later field
+
+R lies in 0 to 2^s - 1 for either sign of A, so an exact half rounds to the even one of K and K + 1 whatever the sign. With s = 1, A = 5 gives 2, A = 7 gives 4, A = -5 gives -2 and A = -7 gives -4. With SUM_SHIFT 0 nothing is dropped and V = A. Both components of every word saturate at -2^23 and 2^23 - 1 (-8,388,608 and 8,388,607), and a sum that sits at a bound moves off it with the next field value of the other sign.
+
+Each slice holds one overflow flag. It is set when S_old + V lies outside the 24-bit range in either component of any of its words, that is when a sum saturates. It holds through the rest of the superframe and its report, even where later fields bring the sum back inside the range. It is cleared by the slice reset and when the dump of the next superframe's first field sums its first word. The first field cannot set it, because V lies between -2^18 and 2^18.
+
+The flag is cleared together with the sums that it describes, so each report tells whether any of its own sums saturated, and an overflow in one superframe does not mark the reports of later ones. Firmware that needs to know of any overflow over a longer time ORs the flags of the reports. A flag that only a reset clears would stay set for the life of a link after a single overflow, because the top has no other way to clear it and a core reset drops lock.
+
+The report takes the flags as they stand when its trailer is formed. With est_ready high this is always before the next superframe's first dump. A trailer that is formed after that dump has begun, because est_ready held the report back, carries the new superframe's flags, which stay clear until the dump of its second field.
+
 History
 ^^^^^^^
 
@@ -115,6 +137,15 @@ header                   63:48 0xF1A7, 47:32 superframe count, 31:16 number of s
 sum words                slice 0 words 0 to 16 * DT - 1, then slices 1, 2 and 3
 trailer, with est_last   63:48 0xF1A8, 47:32 superframe count, 31:16 sum words sent, 8 cut, 3:0 est_spare of slices 3 to 0
 =======================  =====================================================================
+
+The sum words and trailer bits 3:0 depend on the revision:
+
+========  =====================================  ==========================================
+Revision  Sum words                              Trailer bits 3:0
+========  =====================================  ==========================================
+base      truncated field values, sums wrap      0
+ECO       rounded field values, sums saturate    overflow flag of slice n in bit n
+========  =====================================  ==========================================
 
 The superframe count is the value of SUPERFRAMES for that superframe, modulo 2^16. The top reads the sums only until the first pilot field of the next superframe begins. A report that has not read every sum by then is cut. The words already read are sent, then the trailer with the cut bit set, and STICKY.REPORT_CUT is set. If a report is due while the trailer of the previous one has not yet been taken, the new report is skipped and STICKY.REPORT_SKIPPED is set. A loss of lock does not stop a report in progress.
 
