@@ -15,18 +15,18 @@ corr_slice,timed_endpoints,28474
 corr_slice,wire_length_um,286946
 demod,bench_cycles,21108
 demod,bench_symbols,21108
-demod,cell_area_um2,10715
+demod,cell_area_um2,10622.6
 demod,core_area_um2,20317.8
 demod,die_area_um2,21032.5
 demod,excepted_endpoints,0
 demod,exceptions,2
-demod,hold_slack_ns,0.012219
+demod,hold_slack_ns,0.012613
 demod,period_ns,0.6779
-demod,power_mw,65.981
-demod,setup_slack_ns,0.015791
+demod,power_mw,64.6897
+demod,setup_slack_ns,0.01239
 demod,synth_cells,63087
 demod,timed_endpoints,44850
-demod,wire_length_um,367829
+demod,wire_length_um,367953
 flatfish,bench_cycles,21108
 flatfish,bench_symbols,21108
 flatfish,cell_area_um2,4082.56
