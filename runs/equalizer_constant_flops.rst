@@ -97,6 +97,39 @@ g_points[4].g_group[2].along[2] (+9.7 ps, +12.2 ps by the tables), which a
 constant flop of the demapper launches. The same change in the demapper,
 derotator and phase detector (597 constant flops in all) was not made.
 
-Not run on the new build: a whole sign-off run of the demod, its views, and
-the flat timing of the top (``make flat-timing`` and ``make
-flat-timing-tables``), which needs a top built on the new views.
+The top on the new demod
+------------------------
+
+The demod's new views were built and the top was laid out on them from
+synthesis, in a build folder of its own and with the middle channel plain as
+in top-final-12. The top's synthesis and clock tree change with the
+demod's views, and the estimate link's input path, which crosses the plain
+middle channel from the north edge, came out short at sign-off
+(``signoff run --only slack,clocks``)::
+
+  fail setup/func/SS: -0.005195 ns (at least 0), est_ready to u_estimate_report.read_pointer[2]$_DFF_P_/D
+
+Its capture register is clocked 63 ps before the register from which
+sign-off counts the port budget, while the layout timer takes another
+reference register and reads +13.2 ps on the same path. Three repairs on the
+routed database were tried:
+
+==========================================================  ===========  ==============
+Repair in the routed ECO stage                              setup, SS    port skew
+==========================================================  ===========  ==============
+setup margin 10 ps (as committed)                           -5.2 ps      not run
+setup margin 25 ps                                          -0.12 ps     not run
+setup margin 40 ps (same cells as at 25 ps)                 -0.12 ps     not run
+margin 25 ps, a clock buffer on short port registers        +11.6 ps     48.1 ps (33.9)
+as above, only where the clock stays within the bound       -0.18 ps     38.4 ps (33.9)
+==========================================================  ===========  ==============
+
+None of them passes both setup and the port registers' clock skew, so the
+RTL change is taken back, and the demod and the top stay as signed off
+(demod-final-7, top-final-12). The joint-input miss stays open in
+signoff/pending with this record as its latest attempt. A fix that lands
+with it must come with a top whose estimate ports are balanced against
+sign-off's reference register.
+
+Not run on the new build: a whole sign-off run of the demod or the top, and
+the project's flat-timing checks of the whole hierarchy.
