@@ -22,6 +22,13 @@ output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# the slice driven at its own ports, because the top never gives it a ctl_reset of one cycle
+[[extra_bench]]
+top = "corr_slice_tb"
+files = ["tb/corr_slice_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+slice=2"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
