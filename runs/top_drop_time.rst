@@ -1,0 +1,66 @@
+Time of the top's drop analysis
+===============================
+
+A whole sign-off run of the top takes about five hours, and almost all of it
+is the drop analysis (ir). The 22 December run on top-final-11 took
+17,492 s in ir against 2,192 s for the longest other check (drc), so
+``make signoff`` cannot fit a working session for that reason alone. The
+folder of each run (ir/) holds the solver's script, log and results for each
+net, and their times show where the hours go.
+
+Where the time goes
+-------------------
+
+The solver itself (OpenROAD's analyze_power_grid, one run for each net) takes
+under a minute on the top's 1.19 million resistors::
+
+  ir/VDD.log.cmd   03:25:18   (top-final-12, whole run started 03:14:48)
+  ir/VDD.log       03:26:19   Number of resistors: 1193733
+
+The rest lies in the command's own processing before and after each solver
+run, which works on the feed points one at a time. The same layout (top-final-11)
+was analysed with ``--only ir`` on every 32nd and every 8th point of each
+row of signoff/flatfish_sources.toml, made by a one-off filter and not
+committed:
+
+=====================  ============  =========  ===========================
+Feed points (VDD+VSS)  ir, seconds   s a point  worst drop VDD / VSS
+=====================  ============  =========  ===========================
+533 + 492              1,001         0.98       10.64% / 12.66% (u_slice1)
+2,093 + 1,932          3,915         0.97       5.13% / 6.38% (u_slice0)
+16,666 + 15,384        17,492        0.55       0.44% / 0.45% (no partition current)
+=====================  ============  =========  ===========================
+
+The first two ran side by side with other runs on 15 cores, and the third
+was the 22 December whole run. The time grows with the number of feed points,
+at roughly half a second to a second a point, and not with the resistors,
+which are the same in all three.
+
+The feed points
+---------------
+
+The points are the SoC's feed: M8 straps every 20 um, each landing on every
+M7 strap of its supply that it crosses (plan, Power). The M7 straps are
+minimum-width wires between the reserved tracks, one pair every 0.384 um, and
+at the top they meet the partitions only at the partitions' M6 pin stripes.
+With fewer points each unfed strap carries its current along its length to
+the next fed one, and the drop rises several times over (table above). The
+grid and the full feed are therefore kept: the 1.5% share of the top leaves
+no room for a sparser feed, and a sparser list of points would describe a
+feed that the SoC does not have.
+
+Consequence
+-----------
+
+``make signoff`` runs the partitions side by side (about 35 minutes on a
+loaded machine) and then the top with the whole machine, whose run lasts
+about five hours with the full feed. Rebuilding every level from a clean
+checkout takes about 15 minutes more. The whole target therefore needs about
+six hours, nearly all of it one core busy in the top's drop analysis, and
+the ECO revision's top, when it runs, must run beside the base top's rather
+than after it.
+
+The drop figure itself is a separate matter: with the partitions' own runs
+in place the analysis draws each partition's current at one node at its
+centre, and reads 3.94% on VDD there with the full feed (signoff/pending,
+flatfish:ir:drop/*).
