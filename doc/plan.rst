@@ -537,7 +537,7 @@ The specification's static drop of 2.5% a rail is shared between the levels, bec
      - 0.384
      - VDD and VSS on the two free tracks of every second gap between reserved tracks, over the whole die but the channel between the slices and the demod, which keeps one pair
 
-The top's drop lies mostly in the narrow M7 straps. The SoC's M8 straps of each net are 20 um apart, so a strap segment is 20 um long, fed at both ends and loaded along its length. At 12.5 ohm/um (M7 at 32 nm, the platform's RC extraction rules) a segment has 250 ohm, and with straps 0.384 um apart its drop is 0.38 mV for each W/mm2 of power density. The top's share is therefore used up at about 25 W/mm2. The slice's macros alone give 1.29 W/mm2 (2.5 mV). A partition's grid, fed at its M6 pins, drops about 0.26 mV for each W/mm2 in the rails, via stacks and M5 segments, and about 0.26 mV more beside a macro. Cell power is not known before the workload run, so these are hand estimates that sign-off replaces. A first grid with straps 2.3 um apart dropped 5.3% in sign-off, because the drop concentrates at the slices and at the clock roots under the clock ports; the straps now stand in every second gap (runs/top_power_grid.rst). The top's share is judged at its own cells by sign-off's drop analysis, and at the partitions' pins by scripts/partition_drop.py (``make check-partition-drop``), which draws each partition's current, from its own sign-off run, evenly from its pin crossings under the M7 straps. Sign-off's analysis of the top read 0.45% at worst in the whole run on top-final-11 (runs/signoff_third.rst).
+The top's drop lies mostly in the narrow M7 straps. The SoC's M8 straps of each net are 20 um apart, so a strap segment is 20 um long, fed at both ends and loaded along its length. At 12.5 ohm/um (M7 at 32 nm, the platform's RC extraction rules) a segment has 250 ohm, and with straps 0.384 um apart its drop is 0.38 mV for each W/mm2 of power density. The top's share is therefore used up at about 25 W/mm2. The slice's macros alone give 1.29 W/mm2 (2.5 mV). A partition's grid, fed at its M6 pins, drops about 0.26 mV for each W/mm2 in the rails, via stacks and M5 segments, and about 0.26 mV more beside a macro. Cell power is not known before the workload run, so these are hand estimates that sign-off replaces. A first grid with straps 2.3 um apart dropped 5.3% in sign-off, because the drop concentrates at the slices and at the clock roots under the clock ports; the straps now stand in every second gap (runs/top_power_grid.rst). The top's share is judged at its own cells by sign-off's drop analysis, and at the partitions' pins by scripts/partition_drop.py (``make check-partition-drop``), which draws each partition's current, from its own sign-off run, evenly from its pin crossings under the M7 straps. Sign-off's analysis of the top draws each partition's whole current at one node at the partition's centre, and there it reads 3.94% with the full feed (signoff/pending); its 0.45% in the whole run on top-final-11 came with no partition current at all. The analysis takes about 0.5 to 1 s for each feed point, so the full feed of 32,050 points makes it about five hours long (runs/top_drop_time.rst).
 
 Vias from M6 to M7 need the DRC deck's V6 spacing, which is wider than the 34 nm in the technology LEF, so their cut pitch must be set above the default.
 

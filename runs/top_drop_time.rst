@@ -40,7 +40,7 @@ The feed points
 ---------------
 
 The points are the SoC's feed: M8 straps every 20 um, each landing on every
-M7 strap of its supply that it crosses (plan, Power). The M7 straps are
+M7 strap of its supply that it crosses (plan, Power grid and IR drop). The M7 straps are
 minimum-width wires between the reserved tracks, one pair every 0.384 um, and
 at the top they meet the partitions only at the partitions' M6 pin stripes.
 With fewer points each unfed strap carries its current along its length to
