@@ -341,3 +341,6 @@ clean:
 
 # the functional ECO of the slice, as a patch on a copy of the sources
 include eco/eco.mk
+
+# its layout, on the base revision's routed slice
+include eco/layout.mk
