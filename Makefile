@@ -312,26 +312,31 @@ ci-floorplan:
 ci-lec: $(foreach level,$(LEVELS),lec-$(level))
 
 # sign-off of every level from a clean build
-# the partitions are built and judged side by side, and the top after them,
-# because the top's levels check wants each partition's own run on the same
-# GDS. The top's drop analysis keeps one core busy for hours, so the top's run
-# is started last with the whole machine
-SIGNOFF_THREADS_corr_slice ?= 7
-SIGNOFF_THREADS_demod ?= 7
-SIGNOFF_THREADS_flatfish ?= 14
+# the partitions, then the slice's ECO revision, are built and judged side by
+# side, and the two tops after them, because a top's levels check wants each
+# partition's own run on the same GDS. A top's drop analysis keeps one core
+# busy for about five hours (runs/top_drop_time.rst), so the two tops run
+# together
+SIGNOFF_LEVELS := $(LEVELS) corr_slice_eco flatfish_eco
+SIGNOFF_THREADS_corr_slice ?= 5
+SIGNOFF_THREADS_demod ?= 5
+SIGNOFF_THREADS_corr_slice_eco ?= 5
+SIGNOFF_THREADS_flatfish ?= 7
+SIGNOFF_THREADS_flatfish_eco ?= 7
 SIGNOFF_OPTIONS ?= --record
 
-.PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+.PHONY: signoff $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
+$(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) $(SIGNOFF_OPTIONS)
 
 signoff:
 	$(MAKE) -j 2 views-corr_slice views-demod
 	$(MAKE) final-flatfish sources-flatfish
+	$(MAKE) final-corr_slice_eco views-corr_slice_eco eco-design final-flatfish_eco
 	status=0; \
-	$(MAKE) -j 2 -k signoff-corr_slice signoff-demod || status=1; \
-	$(MAKE) signoff-flatfish || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -j 3 -k signoff-corr_slice signoff-demod signoff-corr_slice_eco || status=1; \
+	$(MAKE) -j 2 -k signoff-flatfish signoff-flatfish_eco || status=1; \
+	$(MAKE) -k checks check-eco-cell-count-cases check-eco-cell-count || status=1; \
 	exit $$status
 
 FORCE:

@@ -98,6 +98,11 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),$(level),$(call level_build,$(level)),$(BUILD)/signoff/$(level),$(foreach b,$(BLOCKS_$(level)),$(BUILD)/$(b)/views))))
 
+# the ECO revision: the slice's own layout, and the base top with the ECO
+# slice's views
+$(eval $(call handoff_rules,corr_slice,corr_slice_eco,$(BUILD)/corr_slice_eco,$(BUILD)/signoff/corr_slice_eco,))
+$(eval $(call handoff_rules,flatfish,flatfish_eco,$(BUILD)/flatfish_eco,$(BUILD)/signoff/flatfish_eco,$(BUILD)/corr_slice_eco/views $(BUILD)/demod/views))
+
 # the check must refuse the constraints as committed, which source the
 # level's other files and the sign-off helper
 handoff: check-handoff-sdc-cases
