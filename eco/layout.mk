@@ -90,9 +90,9 @@ TOP_ECO_ENV = $(flatfish_ENV) RESULTS_DIR=$(CURDIR)/$(TOP_ECO_B) REPORTS_DIR=$(C
 $(TOP_ECO_B)/%: override THREADS = $(ECO_THREADS)
 
 .PHONY: final-flatfish_eco
-$(TOP_ECO_B)/final.def: $(flatfish_B)/final.gds
+$(TOP_ECO_B)/final.def $(TOP_ECO_B)/final.odb: $(flatfish_B)/final.gds
 	@mkdir -p $(TOP_ECO_B)/logs $(TOP_ECO_B)/reports
-	cp $(addprefix $(flatfish_B)/,final.def final.v final.spef synth.v) $(TOP_ECO_B)/
+	cp $(addprefix $(flatfish_B)/,final.def final.odb final.v final.spef synth.v) $(TOP_ECO_B)/
 
 $(TOP_ECO_B)/reports/final.metrics: $(TOP_ECO_B)/final.def $(ECO_B)/views/corr_slice.lef flow/common.tcl flow/flatfish_eco/timing.tcl
 	@echo "timing of flatfish_eco"
