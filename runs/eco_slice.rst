@@ -45,14 +45,19 @@ The scan shift simulation passes on the ECO netlist: 4 chains of 1679, 1679, 167
 Sign-off
 --------
 
-The whole run of signoff/corr_slice_eco.toml gave SIGNOFF FAIL with 28 checks passed, frozen among them (clock tree, ports, pins, pin order and outline against build/corr_slice/final.def, with the two new flops excepted). It failed on two::
+A first whole run of signoff/corr_slice_eco.toml, without ``--record``,
+failed on the cell-count goal and on the missing record. The whole run with
+``--record`` on the committed stage (build/signoff/corr_slice_eco, 1,073 s)
+passed 28 checks, frozen among them (clock tree, ports, pins, pin order and
+outline against build/corr_slice/final.def, with the two new flops
+excepted), with setup +9.1 ps, hold +5.7 ps, 75.6 mW, 0.751% drop and
+mutants 30 of 30 and 19 of 20. Its verdict is SIGNOFF OPEN, with the cell
+count on the pending list::
 
-  FAIL  goals        1 of 2 items passed, 0 s
-          fail eco_cells_touched: 831 (at most 300)
-  ERROR record       0 of 1 items passed, 0 s
-          error run: runs/signoff.csv has no row for corr_slice_eco: run once with --record, and commit it
+  fail eco_cells_touched: 831 (at most 300)
+  SIGNOFF OPEN corr_slice_eco (not signed off): 28 passed; open: goals
 
-At the top, flatfish_eco is the base top's DEF, netlist and parasitics, merged with the ECO slice's GDS and timed with its views. The flow's timing of it reads +7.1 ps setup and +8.0 ps hold, as for the base top, and its DEF holds the same 33,510 components as the base's. A run of signoff/flatfish_eco.toml with ``--only`` (every check but ir, coverage, mutants, gatesim, antenna, rebuilt, faults and record) passed 25 checks, frozen among them (ports, netlist, logic and clock tree against the base top's netlist), with setup +6.7 ps and hold +7.9 ps by the slices' Liberty views, 1.475 Gbaud, and DRC and LVS passed. It failed the levels check alone, because the slice's own run is a FAIL::
+At the top, flatfish_eco is the base top's DEF, netlist and parasitics, merged with the ECO slice's GDS and timed with its views. The flow's timing of it reads +7.1 ps setup and +8.0 ps hold, as for the base top, and its DEF holds the same 33,510 components as the base's. A run of signoff/flatfish_eco.toml with ``--only`` (every check but ir, coverage, mutants, gatesim, antenna, rebuilt, faults and record) passed 25 checks, frozen among them (ports, netlist, logic and clock tree against the base top's netlist), with setup +6.7 ps and hold +7.9 ps by the slices' Liberty views, 1.475 Gbaud, and DRC and LVS passed. It failed the levels check alone, because the slice's own run was a FAIL at that time::
 
   FAIL  levels       1 of 2 items passed, 0 s
           fail corr_slice: build/signoff/corr_slice_eco/report.json says FAIL
@@ -60,4 +65,4 @@ At the top, flatfish_eco is the base top's DEF, netlist and parasitics, merged w
 Not run
 -------
 
-The top's drop analysis (ir), which takes most of a whole run's five hours, was not run for flatfish_eco, nor were its coverage, mutants and gate simulation. Flat timing across the ECO slice and the top was not run. No run was made with --record, so the ECO revision has no row in runs/signoff.csv.
+The top's drop analysis (ir), which takes most of a whole run's five hours, was not run for flatfish_eco, nor were its coverage, mutants and gate simulation. Flat timing across the ECO slice and the top was not run. flatfish_eco has no whole run and no row in runs/signoff.csv.
