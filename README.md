@@ -6,7 +6,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-12. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-7 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
 
-**Status: corr_slice and demod are signed off (SIGNOFF PASS, 28 checks each). The top, flatfish, passed 28 of the 29 checks that its whole run judged, DRC, LVS, timing in both modes, clocks, equivalence and the drop analysis (0.45%) among them; the run's verdict is SIGNOFF FAIL on the levels check alone, because the partitions' own whole runs were made while the top's run was going, so that none had judged their GDS when it began. `--only levels` after them passes, and the two rows stand in signoff/pending. A whole run of the top made after the partitions' runs, which takes about five hours (most of it the drop analysis), has not been made.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps, and the testbench passes all twelve runs. The figures below come from the whole sign-off runs on the databases built at commit b334c76, whose layout files are those of a85e3a8 (runs slice-final-5, demod-final-7 and top-final-11; runs/signoff_third.rst), on a machine where every level was rebuilt from the committed files.
+**Status: corr_slice and demod are signed off (SIGNOFF PASS, 28 checks each, with the outline's die_area_um2 goals in). The top, flatfish, is not signed off. TOP_STATUS** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The figures below come from whole sign-off runs of 23 December on the databases built at commit 2ecdf2a (runs slice-final-5, demod-final-7 and top-final-12; runs/signoff.csv), and corr_slice was run again at 90a0e9f with its own slice bench. Later commits change documents, checks, the ECO revision's files and the hand-off target, not the base revision's RTL or layout scripts.
 
 ## Targets and results
 
@@ -14,41 +14,58 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | FAIL on levels alone (run order, above); 28 checks passed |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | TOP_VERDICT |
 | core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +12.4 ps (sign-off, demod-final-7) | +13.1 ps (sign-off, top-final-11) |
 | hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +12.6 ps (sign-off) | +8.9 ps (sign-off) |
-| Placed setup, SS | -34 ps or better | +20.3 ps (placement) | +17.3 ps (placement) | +29.5 ps (placement) |
+| Placed setup, SS | -34 ps or better | +20.3 ps (placement) | +17.3 ps (placement) | +1.2 ps (placement, top-final-12) |
 | cfg_clk | 1355.8 ps, synchronous | not used | not used | passes in the sign-off run |
 | Port budgets and port clock skew | sym_ 280, llr_ 300, est_ 340, axi_ 600 ps; 5% of the period | pass | pass | pass in the sign-off run (the ECO stage balances the port registers' clocks) |
 | Carrier loop | at most 10 cycles | | 9 (proportional), 10 (integral), scripts/loop_latency_check | |
-| SLVT share | at most 35% | 12.0% | 18.4% | 11.1% |
+| SLVT share | at most 35% | 12.0% | 18.4% | 6.0% |
 | Outline | 2:1, long side east-west | 187.92 x 112.32 um | 84.67 x 248.40 um | 505.98 x 252.99 um |
-| Starting utilization | 60% slice, 62% demod | 60.3% | 62.4% | band 32.8% (open) |
-| Channels | at most 12 um | | | 11.98 um |
+| Die area (goal from the RTL freeze) | 21,210, 21,160 and 128,100 um2 | 21,107 um2 (sign-off) | 21,033 um2 (sign-off) | 128,008 um2 (sign-off) |
+| Starting utilization | 60% slice, 62% demod | 60.3% | 62.4% | band 32.8%, at most 60%, its size set by the outline (plan, Top level) |
+| Channels | at most 12 um, plain | | | 11.98 um; the middle channel holds no cell, the demod channel 16 repeaters and no logic (runs/top_channels.rst) |
 | Routing layers | M1 to M6, top M1 to M7 | M6 | M6 | M7, 0 nets on 2,636 reserved M7 tracks |
-| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.86% (sign-off) | 0.45% on VSS, 0.44% on VDD (sign-off); 0.776% at the partitions' pins by scripts/partition_drop.py |
+| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.86% (sign-off) | TOP_IR |
 | Throughput | at least 1.4 Gbaud | | | 1.475 Gbaud (21,108 symbols in 21,108 cycles) |
-| Placed cells | about 272,000 in all | 47,482 | 72,637 | 24,995, so 287,560 in all |
-| Clock insertion, SS | about 200 ps in a partition | 248 to 262 ps, skew 14 ps | 254 to 271 ps, skew 17 ps | 573 to 604 ps, skew 31 ps (runs/clock_tree.rst) |
+| Placed cells | about 272,000 in all | 47,482 | 72,637 | 27,367, so 289,932 in all |
+| Clock insertion, SS | about 200 ps in a partition | 248 to 262 ps, skew 14 ps | 254 to 271 ps, skew 17 ps | 579 to 609 ps, skew 30 ps (scripts/clock_report, top-final-12) |
 | Scan | full scan, 4 chains a partition, 8 + 1 at the top | 4 chains shift | 4 chains shift | 9 chains shift, 43,907 flops through the partitions (scripts/scan_shift_check) |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 27 of 30, 20 of 20 | 30 of 30, 19 of 20 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (with the slice bench) | 27 of 30, 20 of 20 | 30 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
 
 runs/runs.csv has every run, and the records beside it say what each one decided. DELAY_TAPS is 8, set from the first synthesis (runs/synth_first.rst). The RTL and the hold, slew and ECO buffers have grown since, so the placed total is 5.7% over the planned 272,000.
 
+## The ECO revision
+
+The functional ECO saturates the slice's superframe sums with convergent rounding and carries a sticky overflow flag in est_spare (doc/specification.rst, Superframe sums, ECO revision). Its RTL, model and test changes are a patch in eco/, and its layout is a scripted stage on the base's routed slice (runs/eco_slice.rst).
+
+| Target | Limit | corr_slice_eco | flatfish_eco |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | OPEN: 28 checks passed, the cell-count goal listed as open | not run whole; `--only` without ir passed 25 checks and failed levels, which follows from the slice |
+| Cells added or moved | at most 300 | 831 (513 added, 318 moved), open | 0 (the top's DEF is the base's) |
+| core_clk setup, SS / hold, FF | as the base | +9.1 ps / +5.7 ps (sign-off) | +6.7 ps / +7.9 ps (sign-off, `--only`) |
+| Equivalence with the patched RTL | proved | both proofs pass (`make lec-corr_slice_eco`) | |
+| Scan | new flops on existing chains and clock leaves | 4 chains of 1679, 1679, 1678, 1681 flops shift; both new flops on an existing leaf | |
+| ECO bench | directed overflow, rounding and flag cases | 12 of 12 runs pass, and the ECO cases fail on the base RTL; mutants 30 of 30 and 19 of 20 (sign-off) | |
+
 ## The top's drop analysis
 
-In the third pass's first whole run of the top, sign-off's drop analysis drew each partition's whole current at one node at the instance's centre and read 3.94% there on VDD, and signoff/pending listed that as a fault of the command. The second whole run on top-final-11 (signoff 1.6d, runs/signoff_third.rst) passes it: 0.437% on VDD at clkbuf_3_1_0_core_clk (397.71, 166.05) um and 0.449% on VSS at clkbuf_leaf_8_core_clk (100.01, 126.36) um, against 1.5%, fed at the 16,666 and 15,384 points of signoff/flatfish_sources.toml. The run said that nothing failed under the 'tool:' row, which is therefore gone. scripts/partition_drop.py (`make check-partition-drop`) stays as an own check of the drop at the partitions' pins, with each partition's current from its own sign-off run drawn evenly from its pin crossings under the top's M7 straps: 0.776% at worst (VSS, at u_slice3's south edge). It fails on the sparse feed points of tests/cases/partition_drop (`make check-partition-drop-cases`).
+Sign-off's drop analysis of the top draws each partition's whole current, from that partition's own run, at one M1 node at the instance's centre, which only the few M6 pin stripes crossing there feed. In the layout that current enters through about 10,000 M7 crossings over each partition's pins. With the partitions' runs in place the analysis reads TOP_IR_FIG, against the top's share of 1.5%, so signoff/pending lists it as a fault of the command (flatfish:ir:drop/*). The 0.44% of the 22 December run came from a run in which no partition run was in place, so no partition current was drawn at all. scripts/partition_drop.py (`make check-partition-drop`) stands in, with each partition's current drawn evenly from its pin crossings under the top's M7 straps: 0.776% at worst (VSS, at u_slice3's south edge), and it fails on the sparse feed points of tests/cases/partition_drop. The analysis also sets the length of a top's whole run, at about half a second to a second for each of the 32,050 feed points (runs/top_drop_time.rst).
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the review table (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size, the testbench (twelve runs, about 15 s, 100% line and branch coverage, mutants above the bar at every level), synthesis, floorplans, power grids, scan chains through the partitions, clock trees, routing with no router violation, a scripted ECO stage on the routed top, equivalence of every level's final netlist with its RTL (in CI), the partitions' LEF and Liberty views, the merged GDS, and the sign-off of corr_slice and demod.
+Closed: the specification and interface of both revisions (doc/), the review table with the changes made during closure (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size, the testbench (twelve runs, 100% line and branch coverage) and a slice bench of its own, synthesis, floorplans with a plain middle channel, power grids, scan chains through the partitions, clock trees, routing with no router violation, the routed ECO stage of the top, equivalence of every level's final netlist with its RTL, the merged GDS, the hand-off views of both revisions (`make handoff`), the ECO revision's RTL, bench and layout stage, and the sign-off of corr_slice and demod.
 
-Open, each with its figure in signoff/pending:
+Open, each with its figure and cause in signoff/pending:
 
-- flatfish: its whole run's verdict is SIGNOFF FAIL on the levels check alone (flatfish:levels:corr_slice and flatfish:levels:demod in signoff/pending): the partitions' whole runs, SIGNOFF PASS on the same GDS, ended at 22:08 and 22:38 while the top's run had begun at 21:01. A whole run of the top after them has not been made.
-- Flat timing across the hierarchy (runs/flat_timing.rst): with each input of a gate timed on its own, as the Liberty tables and sign-off time, it passes in both modes at SS and FF (setup +12.3 ps, hold +8.9 ps). In the place-and-route timer's own joint-input model, setup misses by 14.6 ps at SS inside the demod's equalizer, where the demod alone reads the same in that model.
-- The top's band is at 32.8% utilization, because the demod's height sets the die height, and 46 logic cells sit in the channels.
+TOP_OPEN
+- Flat timing in the place-and-route timer's joint-input model: -14.6 ps at SS inside the demod's equalizer. The cause is 180 equalizer flops with a constant D, which that model takes as one signal at several adder inputs. Wiring those bits as constants fixed the path (+35.6 ps in both models), but the top built on that demod missed the estimate link's input by 5.2 ps at sign-off, and the change was taken back (runs/equalizer_constant_flops.rst). With each input timed alone, as the Liberty tables and sign-off time them, flat timing passes (`make flat-timing-tables`).
+- The ECO revision's slice adds or moves 831 cells against the specification's 300, because the saturation select after the sum's carry out needs rebuilt logic and buffers to meet the clock; every setting that stayed under 300 left the read-modify-write path 326 ps or more short (runs/eco_slice.rst). So corr_slice_eco's run fails its cell-count goal, and flatfish_eco's levels check follows.
+- The demod channel holds 16 repeaters of the nets that pass the demod to channel 3 (runs/top_channels.rst).
+- Mutant survivors: demod 23 and flatfish 108 differ from the design only under inputs that the specification leaves undefined, and are argued, not killed, in tb/README.rst.
+- `make signoff` has not been run in one piece, and no whole run of flatfish_eco (five hours) has been made.
 
 ## Building
 
@@ -56,13 +73,15 @@ The flow needs the tools in tools/README.rst (which also says which tool runs ea
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending |
+| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at commit 0c0851e, with `env -i` (no HOME) and THREADS=3, `.ci/run` passed in 1,021 s on this 15-core machine while a sign-off run and other jobs used part of it |
 | `make final-LEVEL` | synthesis to merged GDS of corr_slice, demod or flatfish |
 | `make views-LEVEL` | a partition's abstract LEF and Liberty at SS, TT and FF |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each and the project's own checks |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` with `--record` on the three partitions side by side and on the two tops together, then the project's own checks and the ECO's cell count. Its wall time has not been measured in one piece: the rebuild takes about ten minutes (partitions about five side by side, the top two, the ECO revision two), the partitions' runs 33 to 37 minutes side by side, and a top's run about five hours, nearly all of it the drop analysis (runs/top_drop_time.rst), so the target needs about six hours |
 | `make checks` | four-state simulation, loop latency, reset gate, scan shift, clock report, flat timing in both delay models (`flat-timing`, `flat-timing-tables`), the partitions' drop at the top (`check-partition-drop`) and the macro pin check, each with its bad-input case where it has one (scripts/) |
+| `make eco-src eco-bench` | the ECO revision's sources (eco/slice_saturation.patch applied to a copy in build/eco_src) and its testbench; `eco-bench-base-rtl` shows the ECO cases failing on the base RTL |
+| `make final-corr_slice_eco`, `final-flatfish_eco` | the ECO revision's slice, laid out on the base's routed database (flow/corr_slice_eco/), and the base top merged with it; `make check-eco-cell-count` counts the cells added or moved (at most 300) |
 | `make eco-flatfish` | the routed top's timing repair (flow/eco.tcl), ahead of its final stage |
-| `make handoff` | the hand-off views of every level in build/handoff/LEVEL/: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, and SDC for each mode and corner written out resolved from the final database (doc/integration.rst) |
+| `make handoff` | the hand-off views of every level of both revisions in build/handoff/NAME/: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each corner, and SDC for each mode and corner written out resolved from the final database (doc/integration.rst) |
 | `make sources-flatfish` | the SoC's feed points for the drop analysis, from the top's floorplan into signoff/flatfish_sources.toml |
 | `scripts/run_bench.sh` | the testbench in Verilator, one run per plusargs entry |
 | `python3 model/make_cases.py` | regenerates tests/cases from the reference model |
