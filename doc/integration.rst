@@ -256,7 +256,7 @@ The currents below are those of the top's drop analysis in the whole sign-off ru
      -
      -
 
-The top's own cells sit in the band and channels, so the rows at y = 110 to 140 carry most of it. That run had no partition run in place, so it drew no partition current (u_slice0 to u_slice3 and u_demod at 0 W). With the partitions' runs in place the analysis draws each partition's current at one node at its centre, which does not describe the feed (signoff/pending, flatfish:ir:drop/*), so the SoC must add each partition's current from its own sign-off run, which enters through the M7 straps over the partition: 119.9 mA for each slice (75.52 mW) and 102.7 mA for the demod (64.69 mW). The block then draws 598.6 mA a net in the sign-off workload. A V7 cut has 8.2 ohm in the platform's RC figures, so the largest point of the top's analysis drops 0.3 mV in its cut. That drop, and the drop in the SoC's M8 and above, lie outside the block's budget.
+The top's own cells sit in the band and channels, so the rows at y = 110 to 140 carry most of it. That run had no partition run in place, so it drew no partition current (u_slice0 to u_slice3 and u_demod at 0 W). With the partitions' runs in place the analysis draws each partition's current at one node at its centre, which does not describe the feed (signoff/pending, ``flatfish:ir:drop/*``), so the SoC must add each partition's current from its own sign-off run, which enters through the M7 straps over the partition: 119.9 mA for each slice (75.52 mW) and 102.7 mA for the demod (64.69 mW). The block then draws 598.6 mA a net in the sign-off workload. A V7 cut has 8.2 ohm in the platform's RC figures, so the largest point of the top's analysis drops 0.3 mV in its cut. That drop, and the drop in the SoC's M8 and above, lie outside the block's budget.
 
 IR drop
 -------
