@@ -63,4 +63,4 @@ than after it.
 The drop figure itself is a separate matter: with the partitions' own runs
 in place the analysis draws each partition's current at one node at its
 centre, and reads 3.94% on VDD there with the full feed (signoff/pending,
-flatfish:ir:drop/*).
+``flatfish:ir:drop/*``).
