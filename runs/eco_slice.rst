@@ -65,4 +65,4 @@ At the top, flatfish_eco is the base top's DEF, netlist and parasitics, merged w
 Not run
 -------
 
-The top's drop analysis (ir), which takes most of a whole run's five hours, was not run for flatfish_eco, nor were its coverage, mutants and gate simulation. Flat timing across the ECO slice and the top was not run. flatfish_eco has no whole run and no row in runs/signoff.csv.
+The top's drop analysis (ir), which takes most of a whole run's five hours, was not run for flatfish_eco, nor were its coverage, mutants and gate simulation. Flat timing across the ECO slice and the top was not run. flatfish_eco has no whole run and no row in runs/signoff.csv. A second ``--only`` run on the committed stage (every check but ir, antenna, rebuilt, faults and record; 1,864 s) passed 28 checks with setup +6.7 ps, hold +7.9 ps and 1.475 Gbaud, and left levels open under the pending row that follows from the slice's count.

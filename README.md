@@ -6,7 +6,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-12. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-7 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
 
-**Status: corr_slice and demod are signed off (SIGNOFF PASS, 28 checks each, with the outline's die_area_um2 goals in). The top, flatfish, is not signed off. TOP_STATUS** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The figures below come from whole sign-off runs of 23 December on the databases built at commit 2ecdf2a (runs slice-final-5, demod-final-7 and top-final-12; runs/signoff.csv), and corr_slice was run again at 90a0e9f with its own slice bench. Later commits change documents, checks, the ECO revision's files and the hand-off target, not the base revision's RTL or layout scripts.
+**Status: corr_slice and demod are signed off (SIGNOFF PASS, 28 checks each, with the outline's die_area_um2 goals in). The top, flatfish, is not signed off. Its whole run on top-final-12 (commit 2ecdf2a, signoff 1.6d), started at 03:14, had passed every other check when this was written, DRC, LVS, slack in both modes, clocks, equivalence, mutants and power among them, and was still in the drop analysis after four and a half hours. That analysis's solver logs read 2.06% on VDD and 5.26% on VSS at the partitions' centre nodes, a fault of the command that signoff/pending lists (below), so the run cannot end in SIGNOFF PASS.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The figures below come from whole sign-off runs of 23 December on the databases built at commit 2ecdf2a (runs slice-final-5, demod-final-7 and top-final-12; runs/signoff.csv), and corr_slice was run again at 90a0e9f with its own slice bench. Later commits change documents, checks, the ECO revision's files and the hand-off target, not the base revision's RTL or layout scripts.
 
 ## Targets and results
 
@@ -14,9 +14,9 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | TOP_VERDICT |
-| core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +12.4 ps (sign-off, demod-final-7) | +13.1 ps (sign-off, top-final-11) |
-| hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +12.6 ps (sign-off) | +8.9 ps (sign-off) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | no verdict yet: every check but the drop analysis passed in the whole run, which was still running |
+| core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +12.4 ps (sign-off, demod-final-7) | +6.7 ps (sign-off, top-final-12) |
+| hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +12.6 ps (sign-off) | +7.9 ps (sign-off) |
 | Placed setup, SS | -34 ps or better | +20.3 ps (placement) | +17.3 ps (placement) | +1.2 ps (placement, top-final-12) |
 | cfg_clk | 1355.8 ps, synchronous | not used | not used | passes in the sign-off run |
 | Port budgets and port clock skew | sym_ 280, llr_ 300, est_ 340, axi_ 600 ps; 5% of the period | pass | pass | pass in the sign-off run (the ECO stage balances the port registers' clocks) |
@@ -27,7 +27,7 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 | Starting utilization | 60% slice, 62% demod | 60.3% | 62.4% | band 32.8%, at most 60%, its size set by the outline (plan, Top level) |
 | Channels | at most 12 um, plain | | | 11.98 um; the middle channel holds no cell, the demod channel 16 repeaters and no logic (runs/top_channels.rst) |
 | Routing layers | M1 to M6, top M1 to M7 | M6 | M6 | M7, 0 nets on 2,636 reserved M7 tracks |
-| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.86% (sign-off) | TOP_IR |
+| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.86% (sign-off) | open, fault of the command: 2.06% on VDD and 5.26% on VSS at the partitions' centre nodes (solver logs of the running whole run); 0.776% at the partitions' pins by scripts/partition_drop.py |
 | Throughput | at least 1.4 Gbaud | | | 1.475 Gbaud (21,108 symbols in 21,108 cycles) |
 | Placed cells | about 272,000 in all | 47,482 | 72,637 | 27,367, so 289,932 in all |
 | Clock insertion, SS | about 200 ps in a partition | 248 to 262 ps, skew 14 ps | 254 to 271 ps, skew 17 ps | 579 to 609 ps, skew 30 ps (scripts/clock_report, top-final-12) |
@@ -43,16 +43,16 @@ The functional ECO saturates the slice's superframe sums with convergent roundin
 
 | Target | Limit | corr_slice_eco | flatfish_eco |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN: 28 checks passed, the cell-count goal listed as open | not run whole; `--only` without ir passed 25 checks and failed levels, which follows from the slice |
+| Sign-off verdict | SIGNOFF PASS | OPEN: 28 checks passed, the cell-count goal listed as open | not run whole; `--only` without ir (and without antenna, rebuilt, faults and record) at commit 6481f86: 28 checks passed, levels open, which follows from the slice |
 | Cells added or moved | at most 300 | 831 (513 added, 318 moved), open | 0 (the top's DEF is the base's) |
-| core_clk setup, SS / hold, FF | as the base | +9.1 ps / +5.7 ps (sign-off) | +6.7 ps / +7.9 ps (sign-off, `--only`) |
+| core_clk setup, SS / hold, FF | as the base | +9.1 ps / +5.7 ps (sign-off) | +6.7 ps / +7.9 ps (sign-off, `--only`), 1.475 Gbaud |
 | Equivalence with the patched RTL | proved | both proofs pass (`make lec-corr_slice_eco`) | |
 | Scan | new flops on existing chains and clock leaves | 4 chains of 1679, 1679, 1678, 1681 flops shift; both new flops on an existing leaf | |
 | ECO bench | directed overflow, rounding and flag cases | 12 of 12 runs pass, and the ECO cases fail on the base RTL; mutants 30 of 30 and 19 of 20 (sign-off) | |
 
 ## The top's drop analysis
 
-Sign-off's drop analysis of the top draws each partition's whole current, from that partition's own run, at one M1 node at the instance's centre, which only the few M6 pin stripes crossing there feed. In the layout that current enters through about 10,000 M7 crossings over each partition's pins. With the partitions' runs in place the analysis reads TOP_IR_FIG, against the top's share of 1.5%, so signoff/pending lists it as a fault of the command (flatfish:ir:drop/*). The 0.44% of the 22 December run came from a run in which no partition run was in place, so no partition current was drawn at all. scripts/partition_drop.py (`make check-partition-drop`) stands in, with each partition's current drawn evenly from its pin crossings under the top's M7 straps: 0.776% at worst (VSS, at u_slice3's south edge), and it fails on the sparse feed points of tests/cases/partition_drop. The analysis also sets the length of a top's whole run, at about half a second to a second for each of the 32,050 feed points (runs/top_drop_time.rst).
+Sign-off's drop analysis of the top draws each partition's whole current, from that partition's own run, at one M1 node at the instance's centre, which only the few M6 pin stripes crossing there feed. In the layout that current enters through about 10,000 M7 crossings over each partition's pins. With the partitions' runs in place the analysis reads 2.06% on VDD and 5.26% on VSS (solver logs of the top-final-12 run), against the top's share of 1.5%, so signoff/pending lists it as a fault of the command (flatfish:ir:drop/*). The 0.44% of the 22 December run came from a run in which no partition run was in place, so no partition current was drawn at all. scripts/partition_drop.py (`make check-partition-drop`) stands in, with each partition's current drawn evenly from its pin crossings under the top's M7 straps: 0.776% at worst (VSS, at u_slice3's south edge), and it fails on the sparse feed points of tests/cases/partition_drop. The analysis also sets the length of a top's whole run, at about half a second to a second for each of the 32,050 feed points (runs/top_drop_time.rst).
 
 ## What is closed and what is open
 
@@ -60,7 +60,7 @@ Closed: the specification and interface of both revisions (doc/), the review tab
 
 Open, each with its figure and cause in signoff/pending:
 
-TOP_OPEN
+- flatfish: not signed off, because sign-off's drop analysis draws each partition's current at one node at its centre (flatfish:ir:drop/* in signoff/pending, a fault of the command). scripts/partition_drop.py stands in, at 0.776%.
 - Flat timing in the place-and-route timer's joint-input model: -14.6 ps at SS inside the demod's equalizer. The cause is 180 equalizer flops with a constant D, which that model takes as one signal at several adder inputs. Wiring those bits as constants fixed the path (+35.6 ps in both models), but the top built on that demod missed the estimate link's input by 5.2 ps at sign-off, and the change was taken back (runs/equalizer_constant_flops.rst). With each input timed alone, as the Liberty tables and sign-off time them, flat timing passes (`make flat-timing-tables`).
 - The ECO revision's slice adds or moves 831 cells against the specification's 300, because the saturation select after the sum's carry out needs rebuilt logic and buffers to meet the clock; every setting that stayed under 300 left the read-modify-write path 326 ps or more short (runs/eco_slice.rst). So corr_slice_eco's run fails its cell-count goal, and flatfish_eco's levels check follows.
 - The demod channel holds 16 repeaters of the nets that pass the demod to channel 3 (runs/top_channels.rst).
@@ -73,7 +73,7 @@ The flow needs the tools in tools/README.rst (which also says which tool runs ea
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at commit 0c0851e, with `env -i` (no HOME) and THREADS=3, `.ci/run` passed in 1,021 s on this 15-core machine while a sign-off run and other jobs used part of it |
+| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at commit 6481f86, with `env -i` (no HOME) and THREADS=3, `.ci/run` passed in 911 s on this 15-core machine, with one single-threaded sign-off run beside it (1,021 s at 0c0851e with more of the machine in use) |
 | `make final-LEVEL` | synthesis to merged GDS of corr_slice, demod or flatfish |
 | `make views-LEVEL` | a partition's abstract LEF and Liberty at SS, TT and FF |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` with `--record` on the three partitions side by side and on the two tops together, then the project's own checks and the ECO's cell count. Its wall time has not been measured in one piece: the rebuild takes about ten minutes (partitions about five side by side, the top two, the ECO revision two), the partitions' runs 33 to 37 minutes side by side, and a top's run about five hours, nearly all of it the drop analysis (runs/top_drop_time.rst), so the target needs about six hours |
