@@ -27,4 +27,4 @@ each run lasts about five hours (runs/top_drop_time.rst).
 ``make signoff`` has not been timed in one piece. Its parts were timed on
 this machine: the partitions' whole runs took 1,979 s (corr_slice) and
 2,198 s (demod) side by side at ``-j 5`` while the top's run used the rest of
-the machine, corr_slice_eco 1,073 s, and the top's whole run on top-final-12 had not ended after four and a half hours, still in the drop analysis's processing of the VSS feed points (its solver had ended at 06:59).
+the machine, corr_slice_eco 1,073 s, and the top's whole run on top-final-12 had not ended after five hours, still in the drop analysis's processing of the VSS feed points (its solver had ended at 06:59).

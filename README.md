@@ -6,7 +6,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-12. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-7 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
 
-**Status: corr_slice and demod are signed off (SIGNOFF PASS, 28 checks each, with the outline's die_area_um2 goals in). The top, flatfish, is not signed off. Its whole run on top-final-12 (commit 2ecdf2a, signoff 1.6d), started at 03:14, had passed every other check when this was written, DRC, LVS, slack in both modes, clocks, equivalence, mutants and power among them, and was still in the drop analysis after four and a half hours. That analysis's solver logs read 2.06% on VDD and 5.26% on VSS at the partitions' centre nodes, a fault of the command that signoff/pending lists (below), so the run cannot end in SIGNOFF PASS.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The figures below come from whole sign-off runs of 23 December on the databases built at commit 2ecdf2a (runs slice-final-5, demod-final-7 and top-final-12; runs/signoff.csv), and corr_slice was run again at 90a0e9f with its own slice bench. Later commits change documents, checks, the ECO revision's files and the hand-off target, not the base revision's RTL or layout scripts.
+**Status: corr_slice and demod are signed off (SIGNOFF PASS, 28 checks each, with the outline's die_area_um2 goals in). The top, flatfish, is not signed off. Its whole run on top-final-12 (commit 2ecdf2a, signoff 1.6d), started at 03:14, had passed every check that had ended when this was written (26 of them: DRC, LVS, slack in both modes, clocks, equivalence, mutants and power among them), and was still in the drop analysis after five hours; levels and goals report at its end. That analysis's solver logs read 2.06% on VDD and 5.26% on VSS at the partitions' centre nodes, a fault of the command that signoff/pending lists (below), so the run cannot end in SIGNOFF PASS.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The figures below come from whole sign-off runs of 23 December on the databases built at commit 2ecdf2a (runs slice-final-5, demod-final-7 and top-final-12; runs/signoff.csv), and corr_slice was run again at 90a0e9f with its own slice bench. Later commits change documents, checks, the ECO revision's files and the hand-off target, not the base revision's RTL or layout scripts.
 
 ## Targets and results
 
