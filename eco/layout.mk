@@ -29,7 +29,7 @@ $(ECO_B)/scan.v: $(ECO_B)/synth.v $(ECO_B)/base_chains.txt flow/common.tcl flow/
 
 # placement, repair and routing of the change
 $(ECO_B)/eco.odb: $(ECO_B)/scan.v $(corr_slice_B)/$(ECO_BASE_STAGE).odb $(corr_slice_SDC_ALL) \
-  flow/common.tcl flow/corr_slice/route.tcl flow/corr_slice_eco/eco.tcl tools/hooks/eco_layout.tcl
+  flow/common.tcl flow/corr_slice/route.tcl flow/corr_slice_eco/eco.tcl flow/corr_slice_eco/patch.tcl tools/hooks/eco_layout.tcl
 	@echo "eco of corr_slice_eco"
 	@$(ECO_ENV) ECO_SCAN_NETLIST=$(CURDIR)/$(ECO_B)/scan.v STAGE=eco \
 	  $(call place_and_route,flow/corr_slice_eco/eco.tcl,$(ECO_B)/logs/eco.log)

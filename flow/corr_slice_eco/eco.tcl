@@ -32,6 +32,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $clock_cells] clock cells held"
 
+# the sums' carry-in, saturation and flag, patched by hand in the base's gates
+source $::env(FLOW_DIR)/corr_slice_eco/patch.tcl
+
 # new netlist, placed, repaired and routed globally
 set eco_layout_done 0
 run_hook eco_layout
@@ -129,6 +132,50 @@ foreach net [lsort -unique $rewired] {
   }
 }
 global_route -end_incremental
+
+# threshold swaps on the paths that the edit made late
+# Each round takes the worst path to every register input that the patch
+# feeds (the sums, the flag and the rounding carries) whose slack is under the
+# margin, and gives each cell on it that is not yet of the fastest threshold
+# its fastest twin. A swap keeps the cell's footprint, so no cell moves and no
+# wire changes. The margin covers the difference between the global routes'
+# estimate and the extracted wires.
+proc fastest_twin {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem vt]} {
+    return [[ord::get_db] findMaster ${stem}SL]
+  }
+  return NULL
+}
+
+set eco_margin 10
+set eco_endpoints [get_pins -quiet [list {u_sum_update.total_i*/D} {u_sum_update.total_q*/D} \
+  {spare$_DFF_P_/D} {u_sum_update.round_carry_*/D}]]
+puts "eco: [llength $eco_endpoints] register inputs behind the patch"
+estimate_parasitics -global_routing
+set swapped [dict create]
+for {set round 0} {$round < 10} {incr round} {
+  set swaps 0
+  foreach end [find_timing_paths -to $eco_endpoints -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $eco_margin] {
+    foreach pin [[$end path] pins] {
+      set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]] || [lsearch -exact $clock_cells $inst] >= 0} {
+        continue
+      }
+      set twin [fastest_twin [$inst getMaster]]
+      if {$twin ne "NULL" && ![string match SDF* [$twin getName]]} {
+        $inst swapMaster $twin
+        dict set swapped [$inst getName] 1
+        incr swaps
+      }
+    }
+  }
+  puts "eco: round $round, [set swaps] cells swapped to the fastest threshold"
+  if {$swaps == 0} {
+    break
+  }
+}
+report_checks -to $eco_endpoints -path_delay max -format end -group_path_count 5
 
 # changes against the base
 set counts [dict create added 0 removed 0 resized 0 moved 0]
