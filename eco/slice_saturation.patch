@@ -497,10 +497,10 @@ index f1d01da..1b1c5e9 100644
      write_last <= value_last;
    end
 diff --git a/tb/README.rst b/tb/README.rst
-index 988a037..ecbb3c0 100644
+index 25891c0..4bb9336 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -23,6 +23,7 @@ The four-state simulator (``tools/README.rst``) takes the same files and plusarg
+@@ -26,6 +26,7 @@ The four-state simulator (``tools/README.rst``) takes the same files and plusarg
  Plusarg        Effect
  =============  ===========================================================================
  +test=NAME     case folder ``tests/cases/NAME``, or ``registers`` for the directed run
@@ -508,6 +508,64 @@ index 988a037..ecbb3c0 100644
  +seed=N        with N above 0, est_ready drops in about one cycle in eight (never two in a row), credits return 2 to 6 cycles after each word and AXI responses are taken 0 to 3 cycles late
  +period_ns=P   core_clk period, 0.6779 by default
  =============  ===========================================================================
+@@ -134,6 +135,8 @@ Correlator slice
+ 
+ The twelve runs catch 30 of 30 and 19 of 20 inside the slice. The survivor of the twelve, 103, drops the reset of the read flag of history macro 0 (``macro_read`` in ``slice_history.sv``). A read of slot 0 or 1 that has reached the macro when the reset comes then still returns its word, but only if ctl_reset lasts a single cycle, because a second reset cycle also clears the return register. ``corr_slice_tb`` catches it with the one-cycle reset at edge X + 1 of a history read, where the interface description (Correlator slice) declares the read lost and the mutant returns the word. With both benches sign-off counts 30 of 30 and 20 of 20, and 30 of 30 and 19 of 20 for the twelve runs alone, which is what a release counts.
+ 
++In the ECO revision (this copy), ``corr_slice_tb`` expects each sum word with the revision's arithmetic: the aligned value rounded half to even and the sum saturated at 24 bits. Its stimulus saturates no sum, which the bench checks, so est_spare must stay clear throughout. signoff/corr_slice_eco.toml runs it on the patched RTL, and it kills the same one-cycle reset survivor there (30 of 30 and 20 of 20 with both benches).
++
+ Demodulator partition
+ ^^^^^^^^^^^^^^^^^^^^^
+ 
+diff --git a/tb/corr_slice_tb.sv b/tb/corr_slice_tb.sv
+index 82bc845..beb05b4 100644
+--- a/tb/corr_slice_tb.sv
++++ b/tb/corr_slice_tb.sv
+@@ -114,8 +114,22 @@ module corr_slice_tb;
+     endcase
+   endfunction
+ 
+-  function automatic int wrap_24(int value);
+-    return int'(signed'(24'(value)));
++  // ECO revision: the aligned value is rounded half to even, and the sum saturates at 24 bits
++  function automatic int round_shift(int value, int shift);
++    int kept;
++    int rest;
++    if (shift == 0) return value;
++    kept = value >>> shift;
++    rest = value - (kept <<< shift);
++    if (rest > (1 << (shift - 1)) || (rest == (1 << (shift - 1)) && kept % 2 != 0)) kept += 1;
++    return kept;
++  endfunction
++
++  bit saturated;
++
++  function automatic int saturate_24(int value);
++    if (value > 8388607 || value < -8388608) saturated = 1'b1;
++    return (value > 8388607) ? 8388607 : (value < -8388608) ? -8388608 : value;
+   endfunction
+ 
+   // field stimulus, and its accumulators and sums
+@@ -169,8 +183,8 @@ module corr_slice_tb;
+         end
+         field_i[slot][word] = acc_i;
+         field_q[slot][word] = acc_q;
+-        sum_i[word] = first ? (acc_i >>> ctl_sum_shift) : wrap_24(sum_i[word] + (acc_i >>> ctl_sum_shift));
+-        sum_q[word] = first ? (acc_q >>> ctl_sum_shift) : wrap_24(sum_q[word] + (acc_q >>> ctl_sum_shift));
++        sum_i[word] = first ? round_shift(acc_i, ctl_sum_shift) : saturate_24(sum_i[word] + round_shift(acc_i, ctl_sum_shift));
++        sum_q[word] = first ? round_shift(acc_q, ctl_sum_shift) : saturate_24(sum_q[word] + round_shift(acc_q, ctl_sum_shift));
+       end
+     end
+     slot_written[slot] = 1'b1;
+@@ -229,6 +243,8 @@ module corr_slice_tb;
+       end else if (est_rd_valid !== 1'b0) begin
+         fail($sformatf("est_rd_valid is %b with no read due", est_rd_valid));
+       end
++      // the stimulus never saturates a sum, so the overflow flag stays clear
++      if (saturated) fail("the stimulus saturates a sum, which this bench does not model for est_spare");
+       if (est_spare !== 1'b0) fail("est_spare is set");
+       if (scan_out !== '0) fail("scan_out is not 0 with scan_en low");
+     end
 diff --git a/tb/flatfish_tb.sv b/tb/flatfish_tb.sv
 index 0bde60c..58f3bc6 100644
 --- a/tb/flatfish_tb.sv

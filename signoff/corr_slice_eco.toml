@@ -23,6 +23,13 @@ output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# the slice driven at its own ports, with the ECO revision's arithmetic in the patched copy
+[[extra_bench]]
+top = "corr_slice_tb"
+files = ["build/eco_src/tb/corr_slice_tb.sv"]
+inc = ["build/eco_src/rtl"]
+plusargs = ["+slice=2"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
