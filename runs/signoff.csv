@@ -15,19 +15,19 @@ corr_slice,timed_endpoints,28474
 corr_slice,wire_length_um,286946
 corr_slice_eco,bench_cycles,21108
 corr_slice_eco,bench_symbols,21108
-corr_slice_eco,cell_area_um2,6881.77
+corr_slice_eco,cell_area_um2,6848.49
 corr_slice_eco,core_area_um2,20463.3
 corr_slice_eco,die_area_um2,21107.2
-corr_slice_eco,eco_cells_touched,831
+corr_slice_eco,eco_cells_touched,147
 corr_slice_eco,excepted_endpoints,0
 corr_slice_eco,exceptions,2
-corr_slice_eco,hold_slack_ns,0.00566
+corr_slice_eco,hold_slack_ns,0.008833
 corr_slice_eco,period_ns,0.6779
-corr_slice_eco,power_mw,75.6309
-corr_slice_eco,setup_slack_ns,0.009058
+corr_slice_eco,power_mw,75.5491
+corr_slice_eco,setup_slack_ns,0.010007
 corr_slice_eco,synth_cells,42398
 corr_slice_eco,timed_endpoints,28484
-corr_slice_eco,wire_length_um,290991
+corr_slice_eco,wire_length_um,289693
 demod,bench_cycles,21108
 demod,bench_symbols,21108
 demod,cell_area_um2,10622.6
