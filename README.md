@@ -43,12 +43,14 @@ The functional ECO saturates the slice's superframe sums with convergent roundin
 
 | Target | Limit | corr_slice_eco | flatfish_eco |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN: 28 checks passed, the cell-count goal listed as open | not run whole; `--only` without ir (and without antenna, rebuilt, faults and record) at commit 6481f86: 28 checks passed, levels open, which follows from the slice |
-| Cells added or moved | at most 300 | 831 (513 added, 318 moved), open | 0 (the top's DEF is the base's) |
-| core_clk setup, SS / hold, FF | as the base | +9.1 ps / +5.7 ps (sign-off) | +6.7 ps / +7.9 ps (sign-off, `--only`), 1.475 Gbaud |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (whole run at 2eeacc6) | whole run on the second layout started at 09:12 at 2eeacc6, still running when this was written; `--only` without ir on the first layout (6481f86): 28 checks passed |
+| Cells added or moved | at most 300 | 147 (128 added, 19 moved; 2 removed, 18 resized), by scripts/eco_cell_count and the goal in sign-off | 0 (the top's DEF is the base's) |
+| core_clk setup, SS / hold, FF | as the base | +10.0 ps / +8.8 ps (sign-off) | +7.1 ps / +8.0 ps (flow, with the second layout's views) |
 | Equivalence with the patched RTL | proved | both proofs pass (`make lec-corr_slice_eco`) | |
 | Scan | new flops on existing chains and clock leaves | 4 chains of 1679, 1679, 1678, 1681 flops shift; both new flops on an existing leaf | |
-| ECO bench | directed overflow, rounding and flag cases | 12 of 12 runs pass, and the ECO cases fail on the base RTL; mutants 30 of 30 and 19 of 20 (sign-off) | |
+| ECO bench | directed overflow, rounding and flag cases | 12 of 12 runs pass, and the ECO cases fail on the base RTL; mutants 30 of 30 and 19 of 20 in the whole run, 30 of 30 and 20 of 20 with the revision's slice bench (`--only bench,mutants` at 1c16455) | |
+
+The second layout (23 December) makes the carry-in, saturation and flag by hand in the base's own adder gates (flow/corr_slice_eco/patch.tcl): the carry-in replaces the bit-0 generate at the carry chain's start, and the overflow conditions are taken from the carry into bit 21, two majority gates ahead of the sign bit, so that no carry is rebuilt. The netlist update then brings only the rounding carries' 35 gates. The first layout (22 December) had taken synthesis's new adder in, and needed 831 cells (runs/eco_slice.rst).
 
 ## The top's drop analysis
 
@@ -56,16 +58,15 @@ Sign-off's drop analysis of the top draws each partition's whole current, from t
 
 ## What is closed and what is open
 
-Closed: the specification and interface of both revisions (doc/), the review table with the changes made during closure (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size, the testbench (twelve runs, 100% line and branch coverage) and a slice bench of its own, synthesis, floorplans with a plain middle channel, power grids, scan chains through the partitions, clock trees, routing with no router violation, the routed ECO stage of the top, equivalence of every level's final netlist with its RTL, the merged GDS, the hand-off views of both revisions (`make handoff`), the ECO revision's RTL, bench and layout stage, and the sign-off of corr_slice and demod.
+Closed: the specification and interface of both revisions (doc/), the review table with the changes made during closure (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size, the testbench (twelve runs, 100% line and branch coverage) and a slice bench of its own, synthesis, floorplans with a plain middle channel, power grids, scan chains through the partitions, clock trees, routing with no router violation, the routed ECO stage of the top, equivalence of every level's final netlist with its RTL, the merged GDS, the hand-off views of both revisions (`make handoff`), the ECO revision's RTL, bench and layout stage with 147 cells added or moved, and the sign-off of corr_slice, demod and corr_slice_eco.
 
 Open, each with its figure and cause in signoff/pending:
 
 - flatfish: not signed off, because sign-off's drop analysis draws each partition's current at one node at its centre (flatfish:ir:drop/* in signoff/pending, a fault of the command). scripts/partition_drop.py stands in, at 0.776%.
 - Flat timing in the place-and-route timer's joint-input model: -14.6 ps at SS inside the demod's equalizer. The cause is 180 equalizer flops with a constant D, which that model takes as one signal at several adder inputs. Wiring those bits as constants fixed the path (+35.6 ps in both models), but the top built on that demod missed the estimate link's input by 5.2 ps at sign-off, and the change was taken back (runs/equalizer_constant_flops.rst). With each input timed alone, as the Liberty tables and sign-off time them, flat timing passes (`make flat-timing-tables`).
-- The ECO revision's slice adds or moves 831 cells against the specification's 300, because the saturation select after the sum's carry out needs rebuilt logic and buffers to meet the clock; every setting that stayed under 300 left the read-modify-write path 326 ps or more short (runs/eco_slice.rst). So corr_slice_eco's run fails its cell-count goal, and flatfish_eco's levels check follows.
 - The demod channel holds 16 repeaters of the nets that pass the demod to channel 3 (runs/top_channels.rst).
 - Mutant survivors: demod 23 and flatfish 108 differ from the design only under inputs that the specification leaves undefined, and are argued, not killed, in tb/README.rst.
-- `make signoff` has not been run in one piece, and no whole run of flatfish_eco (five hours) has been made.
+- `make signoff` has not been run in one piece. flatfish_eco's first whole run, on the ECO slice's second layout, was still running when this was written.
 
 ## Building
 
