@@ -102,7 +102,7 @@ Second review
      - The ECO's clamp has no time left in a base that uses the whole flop-to-macro path
      - medium
      - The adder's output is registered before the macro write, so the clamp gets a stage of its own
-     - placed and routed timing of the sum update at SS in the base (corr_slice met); the ECO is not built yet
+     - placed and routed timing of the sum update at SS in the base (corr_slice met) and in the ECO revision (corr_slice_eco, +10.0 ps at sign-off); see C3
    * - S5
      - Gating handshake outputs with the raw reset changes them asynchronously inside a receiver's setup window
      - medium
@@ -136,3 +136,8 @@ Changes during closure
      - low
      - The band's size is derived from the outline (core height less two slices, core width less the demod and its channels), and its utilization is held to at most 60%
      - scripts/check_floorplan.tcl band/size and utilization/band; plan, Top level
+   * - C3
+     - The clamp stands in the adder's stage, ahead of the total register, as the ECO's RTL gives, not in a stage of its own. Taken from synthesis, the revised adder with its carry-in is new in every carry, and the first ECO layout needed 831 cells added or moved against the specification's 300 to meet the clock
+     - medium
+     - The ECO layout makes the change in the base's own adder gates: the carry-in enters at the bit-0 generate, and the clamp's up and down conditions come from the carry into bit 21 with the operands' signs and bits 21 and 22, two majority gates ahead of the sign bit. 147 cells are added or moved
+     - flow/corr_slice_eco/patch.tcl; both equivalence proofs, the scan shift and sign-off of corr_slice_eco (runs/eco_slice.rst)
