@@ -1,30 +1,46 @@
 Release runs
 ============
 
-Release 1.0 has not been made. The release bars of the sign-off command
-(``signoff run --release``, where nothing may be open) were tried on
-23 December at commit c9814e9 on the partitions and the ECO revision's slice,
-each with ``-j 4`` beside the others and in a folder of its own:
+Release 1.0 has not been made, because the top of neither revision is signed
+off (its drop analysis, signoff/pending). The release bars of the sign-off
+command (``signoff run --release``, where nothing may be open) were tried on
+the partitions and on the ECO revision's slice, each in a folder of its own:
 
-==============  ====================================================  ========
-Level           Verdict                                               Time
-==============  ====================================================  ========
-corr_slice      SIGNOFF PASS, 29 checks                               1,552 s
-demod           SIGNOFF PASS, 29 checks                               1,797 s
-corr_slice_eco  SIGNOFF FAIL on goals alone (831 cells, see below)    1,552 s
-==============  ====================================================  ========
+==============  ==========  =====================================================  ========
+Level           Commit      Verdict                                                Time
+==============  ==========  =====================================================  ========
+corr_slice      c9814e9     SIGNOFF PASS, 29 checks                                1,552 s
+demod           c9814e9     SIGNOFF PASS, 29 checks                                1,797 s
+corr_slice_eco  c9814e9     SIGNOFF FAIL on goals alone (first layout, 831 cells)  1,552 s
+corr_slice_eco  1c16455     SIGNOFF FAIL on record alone (second layout)           1,019 s
+corr_slice_eco  1a52a49     SIGNOFF PASS, 30 checks (second layout)                773 s
+==============  ==========  =====================================================  ========
 
-The release run of corr_slice_eco says::
+The first three ran on 23 December with ``-j 4`` beside each other, the last
+two with ``-j 4`` and ``-j 5`` beside the tops' whole runs. The run at
+1c16455 compared its figures with the runs/signoff.csv of that commit, which
+still held the first layout's 831 cells::
 
-  fail eco_cells_touched: 831 (at most 300) [open: ...]
-  SIGNOFF FAIL corr_slice_eco (not signed off): 29 passed; failed: goals
+  fail eco_cells_touched: 147, recorded as 831 (within 16.6)
+  SIGNOFF FAIL corr_slice_eco (not signed off): 29 passed; failed: record
 
-The tops were not tried with ``--release``: each has open items (the drop
-analysis's fault of the command at flatfish, and the slice's cell count
-under flatfish_eco), so the release bars fail on them by definition, and
-each run lasts about five hours (runs/top_drop_time.rst).
+and the run at 1a52a49, after the second layout's whole run had been
+recorded, passed every check::
+
+  SIGNOFF PASS corr_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A release counts the mutants that the design's own bench catches: 30 of 30
+and 19 of 20 for corr_slice_eco, whose survivor (a history read flag that
+keeps its word through a one-cycle reset) only the slice's own bench catches,
+as in the base (tb/README.rst).
+
+The tops were not tried with ``--release``: the drop analysis of each is
+open under a fault of the command (signoff/pending), so the release bars
+fail on them by definition, and each run lasts about five hours
+(runs/top_drop_time.rst).
 
 ``make signoff`` has not been timed in one piece. Its parts were timed on
 this machine: the partitions' whole runs took 1,979 s (corr_slice) and
 2,198 s (demod) side by side at ``-j 5`` while the top's run used the rest of
-the machine, corr_slice_eco 1,073 s, and the top's whole run on top-final-12 had not ended after five hours, still in the drop analysis's processing of the VSS feed points (its solver had ended at 06:59).
+the machine, corr_slice_eco 529 s at ``-j 10``, and a top's whole run takes
+about five hours, nearly all of it the drop analysis.
