@@ -142,3 +142,17 @@ runs it. ``--only bench,mutants`` on the same layout with it (commit 1c16455)
 caught 30 of 30 and 20 of 20.
 
 ``signoff run --release`` on this layout is recorded in runs/release.rst.
+
+Flat timing
+-----------
+
+The project's flat timing of the ECO top (scripts/flat_timing with the
+netlists and parasitics of the whole runs of corr_slice_eco and
+flatfish_eco, 23 December) reads, with each input of a gate timed alone
+as the Liberty tables and sign-off time them (``make flat-timing-tables``
+with FLAT_SIGNOFF_corr_slice and FLAT_SIGNOFF_flatfish set to those runs):
+setup +9.8 ps at SS, on the new flag's path in each slice
+(u_sliceN/u_sum_update.value_q[0] to u_sliceN/spare), and hold +7.9 ps at
+FF. In the place-and-route timer's joint-input model (``make flat-timing``)
+the worst setup is the base's -14.6 ps inside the demod's equalizer, which
+the ECO does not touch (signoff/pending, flat_timing/func/SS/setup).
