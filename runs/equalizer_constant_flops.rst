@@ -133,3 +133,32 @@ sign-off's reference register.
 
 Not run on the new build: a whole sign-off run of the demod or the top, and
 the project's flat-timing checks of the whole hierarchy.
+
+Threshold swaps on the routed demod (23 December)
+--------------------------------------------------
+
+A repair that keeps the demod's layout, and so its views and the top, can
+only change cells in place. The demod alone was timed as
+``scripts/flat_timing --top demod`` does, on its sign-off netlist and
+parasitics (build/signoff/demod of demod-final-7), with a scratch timer hook
+that gave every cell on a joint-model setup path under 10 ps its SLVT twin
+(one round, 16 cells: 14 full adders, an inverter and an XOR on the
+equalizer's middle-to-late paths), and a second hook that applied the same
+16 swaps for the other corners and for the tables:
+
+=================================  ====================  ====================
+Demod alone                        demod-final-7         with the 16 swaps
+=================================  ====================  ====================
+SS setup, joint model              -14.6 ps              +12.1 ps
+FF hold, joint model               0.0 ps                -7.0 ps
+SS setup, tables                   +12.3 ps              +12.3 ps
+FF hold, tables                    +12.7 ps              +12.7 ps
+=================================  ====================  ====================
+
+The hold miss lies on the same adder chain, from the constant flop
+u_equalizer.real_middle_q[138] into real_late_q[26] (and its imaginary twin
+at -6.2 ps): the joint model slows the chain's arcs for setup and hastens
+them for hold, so a faster cell trades one for the other. Cells in place
+cannot mend a path whose launch flop never toggles, so the fix stays the
+RTL's (constant bits wired), which must come with a top built and balanced
+on the new demod. The swaps were not applied to any database.
