@@ -341,4 +341,4 @@ The top is assembled in this order:
 Revisions
 ---------
 
-Both revisions of the block are delivered. The base revision truncates the superframe sums and lets them wrap. The ECO revision saturates them with convergent rounding and sets a sticky overflow flag in est_spare, as the specification gives (Superframe sums). The ECO re-hardens the slice alone, with the same LEF, pins, clock tree and power grid. The top's layout is kept, and the top is timed again with the revised slice views and merged with the revised slice GDS. The hand-off rules take a revision's build folder and write its views to a folder of its own under build/handoff/.
+Both revisions of the block are delivered. The base revision truncates the superframe sums and lets them wrap. The ECO revision saturates them with convergent rounding and sets a sticky overflow flag in est_spare, as the specification gives (Superframe sums). The ECO re-hardens the slice alone, with the same LEF, pins, clock tree and power grid: 128 cells are added and 19 moved beside the sum macro, and two flops join an existing clock leaf and scan chain (runs/eco_slice.rst). The top's layout is kept, and the top is timed again with the revised slice views and merged with the revised slice GDS. The hand-off rules take a revision's build folder and write its views to a folder of its own under build/handoff/.
