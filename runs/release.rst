@@ -39,7 +39,17 @@ open under a fault of the command (signoff/pending), so the release bars
 fail on them by definition, and each run lasts about five hours
 (runs/top_drop_time.rst).
 
-``make signoff`` has not been timed in one piece. Its parts were timed on
+``make signoff`` has not been timed in one piece. Its rebuild, the first
+three steps (both partitions with their views, the top, and the ECO
+revision's slice, views and top), took 344 s from a clean clone at commit
+4cb0534 into an empty build folder, beside the two tops' whole runs. Every
+DEF and netlist of that rebuild equals the one that the sign-off runs above
+and the tops' whole runs judged, byte for byte, and every GDS equals it
+record for record apart from the dates that each library and structure
+carries (``make check-rebuild REBUILD=FOLDER``, scripts/gds_compare.py, which
+fails on a layout with one box moved: ``make check-gds-compare-cases``).
+The runs' verdicts therefore hold for the layout that a clean checkout
+builds, though not for the GDS's bytes. The other parts were timed on
 this machine: the partitions' whole runs took 1,979 s (corr_slice) and
 2,198 s (demod) side by side at ``-j 5`` while the top's run used the rest of
 the machine, corr_slice_eco 529 s at ``-j 10``, and a top's whole run takes

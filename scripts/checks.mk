@@ -10,7 +10,7 @@ CHECK_ENV = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_TIME
   check-macro-pins check-macro-pins-cases
 checks: check-fourstate check-loop-latency check-reset-gate check-scan clock-report flat-timing flat-timing-tables \
   check-partition-drop-cases check-partition-drop \
-  check-macro-pins-cases check-macro-pins
+  check-macro-pins-cases check-macro-pins check-gds-compare-cases
 
 # each check takes further options in a variable of its own, for example another case or output folder
 FOURSTATE_OPTIONS ?=
@@ -126,3 +126,29 @@ check-partition-drop-cases:
 	  echo "FAIL check-partition-drop-cases: the sparse feed points passed"; exit 1; \
 	else grep '^partition_drop: FAIL' build/checks/partition_drop_sparse.log && \
 	  echo "PASS check-partition-drop-cases: the sparse feed points failed as they must"; fi
+
+# a second build of the same commit, in the build folder REBUILD, against
+# this one: every level's DEF and netlist byte for byte, and its GDS record for
+# record apart from the dates that each library and structure carries
+REBUILD_LEVELS := corr_slice demod flatfish corr_slice_eco flatfish_eco
+.PHONY: check-rebuild check-gds-compare-cases
+check-rebuild:
+	@if [ -z "$(REBUILD)" ]; then echo "check-rebuild: FAIL no second build folder given (REBUILD=FOLDER)"; exit 1; fi; \
+	status=0; \
+	for level in $(REBUILD_LEVELS); do \
+	  for file in final.def final.v; do \
+	    if cmp -s $(REBUILD)/$$level/$$file $(BUILD)/$$level/$$file; then echo "check-rebuild: PASS $$level/$$file"; \
+	    else echo "check-rebuild: FAIL $$level/$$file differs or is missing"; status=1; fi; \
+	  done; \
+	  scripts/gds_compare.py $(REBUILD)/$$level/final.gds $(BUILD)/$$level/final.gds || status=1; \
+	done; \
+	exit $$status
+
+# a layout written twice must pass, and one with a box moved must fail
+check-gds-compare-cases:
+	@mkdir -p $(BUILD)/checks/gds_compare
+	@$(PYTHON_EXE) tests/cases/gds_compare/make_pair.py $(BUILD)/checks/gds_compare
+	@scripts/gds_compare.py $(BUILD)/checks/gds_compare/a.gds $(BUILD)/checks/gds_compare/same.gds
+	@if scripts/gds_compare.py $(BUILD)/checks/gds_compare/a.gds $(BUILD)/checks/gds_compare/moved.gds; then \
+	  echo "FAIL check-gds-compare-cases: a moved box passed"; exit 1; \
+	else echo "PASS check-gds-compare-cases: a moved box failed as it must"; fi
