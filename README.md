@@ -77,7 +77,7 @@ The flow needs the tools in tools/README.rst (which also says which tool runs ea
 | `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at commit 9fae47c, with `env -i` (no HOME) and THREADS=3, `.ci/run` passed in 753 s on this 15-core machine, with the two tops' whole sign-off runs (each in its single-threaded drop analysis) beside it (911 s at 6481f86) |
 | `make final-LEVEL` | synthesis to merged GDS of corr_slice, demod or flatfish |
 | `make views-LEVEL` | a partition's abstract LEF and Liberty at SS, TT and FF |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` with `--record` on the three partitions side by side and on the two tops together, then the project's own checks and the ECO's cell count. Its wall time has not been measured in one piece: the rebuild takes about ten minutes (partitions about five side by side, the top two, the ECO revision two), the partitions' runs 33 to 37 minutes side by side, and a top's run about five hours, nearly all of it the drop analysis (runs/top_drop_time.rst), so the target needs about six hours |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` with `--record` on the three partitions side by side and on the two tops together, then the project's own checks and the ECO's cell count. Its wall time has not been measured in one piece: the rebuild took 344 s from a clean clone at 4cb0534 (runs/release.rst), the partitions' runs take 33 to 37 minutes side by side, and a top's run about five hours, nearly all of it the drop analysis (runs/top_drop_time.rst), so the target needs about six hours |
 | `make checks` | four-state simulation, loop latency, reset gate, scan shift, clock report, flat timing in both delay models (`flat-timing`, `flat-timing-tables`), the partitions' drop at the top (`check-partition-drop`) and the macro pin check, each with its bad-input case where it has one (scripts/); `make check-rebuild REBUILD=FOLDER` compares a second build of the same commit with this one (DEF and netlists byte for byte, GDS record for record apart from dates) |
 | `make eco-src eco-bench` | the ECO revision's sources (eco/slice_saturation.patch applied to a copy in build/eco_src) and its testbench; `eco-bench-base-rtl` shows the ECO cases failing on the base RTL |
 | `make final-corr_slice_eco`, `final-flatfish_eco` | the ECO revision's slice, laid out on the base's routed database (flow/corr_slice_eco/), and the base top merged with it; `make check-eco-cell-count` counts the cells added or moved (at most 300) |
