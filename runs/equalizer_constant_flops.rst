@@ -162,3 +162,29 @@ them for hold, so a faster cell trades one for the other. Cells in place
 cannot mend a path whose launch flop never toggles, so the fix stays the
 RTL's (constant bits wired), which must come with a top built and balanced
 on the new demod. The swaps were not applied to any database.
+
+The RTL fix as a change of the routed demod (23 December, scratch)
+-------------------------------------------------------------------
+
+A fix that keeps the top's layout needs a demod whose ports time as before.
+The RTL change of 61cd0d5 was synthesized again and taken into the routed
+demod (demod-final-7's route.odb) by the place-and-route tool's netlist
+update, as the ECO slice is built (flow/corr_slice_eco/, with the 196 flops
+that the new RTL no longer has left out of their scan chains), in a build
+folder of its own:
+
+==========================================  =====================  =====================
+Netlist update on the routed demod          with its repair        without repair
+==========================================  =====================  =====================
+Gates brought in / cells removed            914 / 1,646            914 / 1,599
+Register inputs with another signal         1,003 of 45,294        1,003 of 45,294
+Setup / hold in the flow after the stage    -1.7 / +1.1 ps         -160.9 / +2.0 ps
+Largest change of a port's SS view          39.0 ps (llr_data[4])  not written
+==========================================  =====================  =====================
+
+Without repair the new equalizer cones stay 161 ps short even after threshold
+swaps on 4,600 cells. With it, the repair also resizes cells on the port paths,
+and the demod's SS timing view moves by up to 39.0 ps at llr_data[4] and 10 to
+20 ps at stat_freq (median 1.5 ps over 318 pins), so the top would have to be
+timed and repaired again on the new views in any case. Nothing of this was
+applied to the project's build.
