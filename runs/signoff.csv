@@ -44,17 +44,33 @@ demod,timed_endpoints,44850
 demod,wire_length_um,367953
 flatfish,bench_cycles,21108
 flatfish,bench_symbols,21108
-flatfish,cell_area_um2,4082.56
+flatfish,cell_area_um2,4275.32
 flatfish,core_area_um2,126373
 flatfish,die_area_um2,128008
 flatfish,excepted_endpoints,33
 flatfish,exceptions,6
-flatfish,hold_slack_ns,0.008911
+flatfish,hold_slack_ns,0.007908
 flatfish,max_delays_ns,10.6779
 flatfish,period_ns,0.6779
-flatfish,power_mw,10.3332
-flatfish,setup_slack_ns,0.013053
+flatfish,power_mw,377.205
+flatfish,setup_slack_ns,0.006678
 flatfish,symbol_rate_gbaud,1.47514
 flatfish,synth_cells,17136
 flatfish,timed_endpoints,23888
-flatfish,wire_length_um,225616
+flatfish,wire_length_um,227472
+flatfish_eco,bench_cycles,21108
+flatfish_eco,bench_symbols,21108
+flatfish_eco,cell_area_um2,4275.32
+flatfish_eco,core_area_um2,126373
+flatfish_eco,die_area_um2,128008
+flatfish_eco,excepted_endpoints,33
+flatfish_eco,exceptions,6
+flatfish_eco,hold_slack_ns,0.007908
+flatfish_eco,max_delays_ns,10.6779
+flatfish_eco,period_ns,0.6779
+flatfish_eco,power_mw,377.31
+flatfish_eco,setup_slack_ns,0.006678
+flatfish_eco,symbol_rate_gbaud,1.47514
+flatfish_eco,synth_cells,17136
+flatfish_eco,timed_endpoints,23888
+flatfish_eco,wire_length_um,227472

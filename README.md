@@ -6,7 +6,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-12. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-7 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
 
-**Status: corr_slice, demod and the ECO revision's slice corr_slice_eco are signed off (SIGNOFF PASS: 28, 28 and 29 checks, with the outline's die_area_um2 goals in; corr_slice_eco also passes `--release`). Neither top is signed off. Second whole runs of flatfish (top-final-12, from commit 7153cb7, started 08:39) and of flatfish_eco (from 2eeacc6, started 09:12), both with signoff 1.6d and made after the partitions' own runs, passed every check but the drop analysis that had reported when this was written (DRC, LVS, slack in both modes, clocks, equivalence, mutants, gate simulation and power among them), and were still in the drop analysis's processing at landing; levels and goals report at their end. Both analyses' solver logs read 2.06% on VDD and 5.26% on VSS at the partitions' centre nodes, a fault of the command that signoff/pending lists (below), so neither run can end in SIGNOFF PASS.** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The base figures below come from whole sign-off runs of 23 December on the databases built at commit 2ecdf2a (runs slice-final-5, demod-final-7 and top-final-12; runs/signoff.csv), and corr_slice was run again at 90a0e9f with its own slice bench. Later commits change documents, checks, the ECO revision's layout stage and the hand-off target, not the base revision's RTL or layout scripts; a clean clone at 4cb0534 rebuilds every level's DEF and netlist byte for byte (runs/release.rst).
+**Status: corr_slice, demod and the ECO revision's slice corr_slice_eco are signed off (SIGNOFF PASS: 28, 28 and 29 checks, with the outline's die_area_um2 goals in; corr_slice_eco also passes `--release`). Neither top is signed off, and only their drop analysis stands in the way. The whole run of flatfish on top-final-12 from commit 7153cb7 (signoff 1.6d, 23 December, made after the partitions' own runs) passed 27 checks, among them both items of levels, and left the drop analysis open under its 'tool:' row; its verdict reads SIGNOFF FAIL only because the two pending rows for levels were still listed at that commit ("nothing fails under the pending row: remove the row"), and they are now removed. The whole run of flatfish_eco from 2eeacc6 passed 29 checks, levels among them, and failed the drop analysis alone, before its 'tool:' row was listed. Both analyses end at 2.06% on VDD and 2.51% on VSS at u_slice0's centre node, where the command draws a partition's whole current, a fault of the command that signoff/pending lists (below).** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The base figures below come from whole sign-off runs of 23 December on the databases built at commit 2ecdf2a (runs slice-final-5, demod-final-7 and top-final-12; runs/signoff.csv), and corr_slice was run again at 90a0e9f with its own slice bench. Later commits change documents, checks, the ECO revision's layout stage and the hand-off target, not the base revision's RTL or layout scripts; a clean clone at 4cb0534 rebuilds every level's DEF and netlist byte for byte (runs/release.rst).
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | no verdict: every check that reported passed in the whole run from 7153cb7, which was still in the drop analysis at landing |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | SIGNOFF FAIL from 7153cb7: 27 checks passed, ir open (tool fault), levels' two items passed but its two pending rows were stale (now removed) |
 | core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +12.4 ps (sign-off, demod-final-7) | +6.7 ps (sign-off, top-final-12) |
 | hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +12.6 ps (sign-off) | +7.9 ps (sign-off) |
 | Placed setup, SS | -34 ps or better | +20.3 ps (placement) | +17.3 ps (placement) | +1.2 ps (placement, top-final-12) |
@@ -27,7 +27,7 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 | Starting utilization | 60% slice, 62% demod | 60.3% | 62.4% | band 32.8%, at most 60%, its size set by the outline (plan, Top level) |
 | Channels | at most 12 um, plain | | | 11.98 um; the middle channel holds no cell, the demod channel 16 repeaters and no logic (runs/top_channels.rst) |
 | Routing layers | M1 to M6, top M1 to M7 | M6 | M6 | M7, 0 nets on 2,636 reserved M7 tracks |
-| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.86% (sign-off) | open, fault of the command: 2.06% on VDD and 5.26% on VSS at the partitions' centre nodes (solver logs of the whole runs of 23 December); 0.776% at the partitions' pins by scripts/partition_drop.py |
+| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.86% (sign-off) | open, fault of the command: 2.06% on VDD and 2.51% on VSS at u_slice0's centre node (sign-off, whole run from 7153cb7); 0.776% at the partitions' pins by scripts/partition_drop.py |
 | Throughput | at least 1.4 Gbaud | | | 1.475 Gbaud (21,108 symbols in 21,108 cycles) |
 | Placed cells | about 272,000 in all | 47,482 | 72,637 | 27,367, so 289,932 in all |
 | Clock insertion, SS | about 200 ps in a partition | 248 to 262 ps, skew 14 ps | 254 to 271 ps, skew 17 ps | 579 to 609 ps, skew 30 ps (scripts/clock_report, top-final-12) |
@@ -43,7 +43,7 @@ The functional ECO saturates the slice's superframe sums with convergent roundin
 
 | Target | Limit | corr_slice_eco | flatfish_eco |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (whole run at 2eeacc6); `--release` PASS, 30 checks (1a52a49) | no verdict: the whole run from 2eeacc6 on the second layout passed every check that reported and was still in the drop analysis at landing (its solver logs: 2.06% on VDD, 5.26% on VSS at the partitions' centre nodes, the same fault as the base top) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (whole run at 2eeacc6); `--release` PASS, 30 checks (1a52a49) | SIGNOFF FAIL from 2eeacc6 on ir alone (2.06% on VDD, 2.51% on VSS at u_slice0's centre node, the base top's fault, whose row flatfish_eco:ir:drop/* was added after); 29 checks passed, levels among them; setup +6.7 ps, hold +7.9 ps, 1.475 Gbaud |
 | Cells added or moved | at most 300 | 147 (128 added, 19 moved; 2 removed, 18 resized), by scripts/eco_cell_count and the goal in sign-off | 0 (the top's DEF is the base's) |
 | core_clk setup, SS / hold, FF | as the base | +10.0 ps / +8.8 ps (sign-off) | +7.1 ps / +8.0 ps (flow, with the second layout's views) |
 | Equivalence with the patched RTL | proved | both proofs pass (`make lec-corr_slice_eco`) | |
@@ -54,7 +54,7 @@ The second layout (23 December) makes the carry-in, saturation and flag by hand 
 
 ## The top's drop analysis
 
-Sign-off's drop analysis of the top draws each partition's whole current, from that partition's own run, at one M1 node at the instance's centre, which only the few M6 pin stripes crossing there feed. In the layout that current enters through about 10,000 M7 crossings over each partition's pins. With the partitions' runs in place the analysis reads 2.06% on VDD and 5.26% on VSS (solver logs of the top-final-12 run), against the top's share of 1.5%, so signoff/pending lists it as a fault of the command (flatfish:ir:drop/*). The 0.44% of the 22 December run came from a run in which no partition run was in place, so no partition current was drawn at all. scripts/partition_drop.py (`make check-partition-drop`) stands in, with each partition's current drawn evenly from its pin crossings under the top's M7 straps: 0.776% at worst (VSS, at u_slice3's south edge), and it fails on the sparse feed points of tests/cases/partition_drop. The analysis also sets the length of a top's whole run, at about half a second to a second for each of the 32,050 feed points (runs/top_drop_time.rst).
+Sign-off's drop analysis of the top draws each partition's whole current, from that partition's own run, at one M1 node at the instance's centre, which only the few M6 pin stripes crossing there feed. In the layout that current enters through about 10,000 M7 crossings over each partition's pins. With the partitions' runs in place the analysis reads 2.06% on VDD and 2.51% on VSS at u_slice0's centre (whole runs of both tops, 23 December), against the top's share of 1.5%, so signoff/pending lists it as a fault of the command (flatfish:ir:drop/*). The 0.44% of the 22 December run came from a run in which no partition run was in place, so no partition current was drawn at all. scripts/partition_drop.py (`make check-partition-drop`) stands in, with each partition's current drawn evenly from its pin crossings under the top's M7 straps: 0.776% at worst (VSS, at u_slice3's south edge), and it fails on the sparse feed points of tests/cases/partition_drop. The analysis also sets the length of a top's whole run, at about half a second to a second for each of the 32,050 feed points (runs/top_drop_time.rst).
 
 ## What is closed and what is open
 
@@ -62,7 +62,7 @@ Closed: the specification and interface of both revisions (doc/), the review tab
 
 Open, each with its figure and cause in signoff/pending:
 
-- flatfish and flatfish_eco: not signed off, because sign-off's drop analysis draws each partition's current at one node at its centre (flatfish:ir:drop/* and flatfish_eco:ir:drop/* in signoff/pending, a fault of the command). scripts/partition_drop.py stands in, at 0.776%. Release 1.0 is therefore not made (runs/release.rst). The two flatfish:levels rows stay until a whole run of the top reports its levels.
+- flatfish and flatfish_eco: not signed off, because sign-off's drop analysis draws each partition's current at one node at its centre (flatfish:ir:drop/* and flatfish_eco:ir:drop/* in signoff/pending, a fault of the command). scripts/partition_drop.py stands in, at 0.776%. Release 1.0 is therefore not made (runs/release.rst).
 - Flat timing in the place-and-route timer's joint-input model: -14.6 ps at SS inside the demod's equalizer. The cause is 180 equalizer flops with a constant D, which that model takes as one signal at several adder inputs. Wiring those bits as constants fixed the path (+35.6 ps in both models), but the top built on that demod missed the estimate link's input by 5.2 ps at sign-off, and the change was taken back. Threshold swaps in place mend setup in that model but break its FF hold on the same chain, and the netlist update of the routed demod with the RTL fix moves the demod's port views by up to 39 ps, so the fix must come with a top timed again on the new demod (runs/equalizer_constant_flops.rst). With each input timed alone, as the Liberty tables and sign-off time them, flat timing passes (`make flat-timing-tables`).
 - The demod channel holds 16 repeaters of the nets that pass the demod to channel 3 (runs/top_channels.rst).
 - Mutant survivors: demod 23 and flatfish 108 differ from the design only under inputs that the specification leaves undefined, and are argued, not killed, in tb/README.rst.
