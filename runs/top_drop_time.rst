@@ -64,3 +64,12 @@ The drop figure itself is a separate matter: with the partitions' own runs
 in place the analysis draws each partition's current at one node at its
 centre, and reads 3.94% on VDD there with the full feed (signoff/pending,
 ``flatfish:ir:drop/*``).
+
+Whole runs of 23 December
+-------------------------
+
+The whole runs of flatfish (from 7153cb7, ``-j 6``) and flatfish_eco (from
+2eeacc6, ``-j 10``), side by side with the full feed of 32,050 points, spent
+15,716 s and 16,285 s in the drop analysis, and the runs took 4 h 22 min and
+4 h 31 min in all. Both ended at 2.06% on VDD and 2.51% on VSS at u_slice0's
+centre node (signoff/pending).
