@@ -52,5 +52,10 @@ for cell in list(layout.each_cell()):
 if missing:
     sys.exit("merge_gds: no GDS for " + " ".join(sorted(set(missing))))
 
-layout.write(gds_file)
+# no dates in the library and cell headers, so that a rebuild from the same
+# sources gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"merge_gds: wrote {gds_file} with {len(library_cells)} library cells offered")
