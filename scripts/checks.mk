@@ -128,19 +128,19 @@ check-partition-drop-cases:
 	  echo "PASS check-partition-drop-cases: the sparse feed points failed as they must"; fi
 
 # a second build of the same commit, in the build folder REBUILD, against
-# this one: every level's DEF and netlist byte for byte, and its GDS record for
-# record apart from the dates that each library and structure carries
+# this one: every level's DEF, netlist and GDS byte for byte; where a GDS
+# differs, gds_compare.py names the first record that does
 REBUILD_LEVELS := corr_slice demod flatfish corr_slice_eco flatfish_eco
 .PHONY: check-rebuild check-gds-compare-cases
 check-rebuild:
 	@if [ -z "$(REBUILD)" ]; then echo "check-rebuild: FAIL no second build folder given (REBUILD=FOLDER)"; exit 1; fi; \
 	status=0; \
 	for level in $(REBUILD_LEVELS); do \
-	  for file in final.def final.v; do \
+	  for file in final.def final.v final.gds; do \
 	    if cmp -s $(REBUILD)/$$level/$$file $(BUILD)/$$level/$$file; then echo "check-rebuild: PASS $$level/$$file"; \
-	    else echo "check-rebuild: FAIL $$level/$$file differs or is missing"; status=1; fi; \
+	    else echo "check-rebuild: FAIL $$level/$$file differs or is missing"; status=1; \
+	      if [ $$file = final.gds ]; then scripts/gds_compare.py $(REBUILD)/$$level/final.gds $(BUILD)/$$level/final.gds; fi; fi; \
 	  done; \
-	  scripts/gds_compare.py $(REBUILD)/$$level/final.gds $(BUILD)/$$level/final.gds || status=1; \
 	done; \
 	exit $$status
 
