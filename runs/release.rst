@@ -54,3 +54,15 @@ this machine: the partitions' whole runs took 1,979 s (corr_slice) and
 2,198 s (demod) side by side at ``-j 5`` while the top's run used the rest of
 the machine, corr_slice_eco 529 s at ``-j 10``, and a top's whole run takes
 about five hours, nearly all of it the drop analysis.
+
+Since commit 3e842ab the GDS merge writes no dates in the library and
+structure headers (flow/merge_gds.py), and ``make check-rebuild`` compares
+each level's GDS byte for byte, as it does the DEF and netlist (b7493ca). A
+clean clone at 3e842ab, built into an empty folder, and the incremental build
+of the same sources agreed on all fifteen files (final.def, final.v and
+final.gds of corr_slice, demod, flatfish, corr_slice_eco and flatfish_eco).
+The check fails on a bad input: with one box added to the demod's GDS it
+reads ``check-rebuild: FAIL demod/final.gds differs or is missing`` and
+scripts/gds_compare.py names the first differing record (record 5). The
+sign-off runs in the table above judged GDS written before that commit,
+with dates; the runs of ``make signoff`` judge the GDS written without them.

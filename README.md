@@ -67,7 +67,6 @@ Open, each with its figure and cause in signoff/pending:
 - The demod channel holds 16 repeaters of the nets that pass the demod to channel 3 (runs/top_channels.rst).
 - Mutant survivors: demod 23 and flatfish 108 differ from the design only under inputs that the specification leaves undefined, and are argued, not killed, in tb/README.rst.
 - `make signoff` has not been run in one piece: a top's whole run takes about five hours, nearly all of it the drop analysis. Its rebuild (344 s) and the partitions' and ECO slice's runs were timed separately (runs/release.rst).
-- The GDS writer stamps dates, so a rebuild equals the judged GDS record for record but not byte for byte (`make check-rebuild`).
 
 ## Building
 
@@ -79,7 +78,7 @@ The flow needs the tools in tools/README.rst (which also says which tool runs ea
 | `make final-LEVEL` | synthesis to merged GDS of corr_slice, demod or flatfish |
 | `make views-LEVEL` | a partition's abstract LEF and Liberty at SS, TT and FF |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` with `--record` on the three partitions side by side and on the two tops together, then the project's own checks and the ECO's cell count. Its wall time has not been measured in one piece: the rebuild took 344 s from a clean clone at 4cb0534 (runs/release.rst), the partitions' runs take 33 to 37 minutes side by side, and a top's run about five hours, nearly all of it the drop analysis (runs/top_drop_time.rst), so the target needs about six hours |
-| `make checks` | four-state simulation, loop latency, reset gate, scan shift, clock report, flat timing in both delay models (`flat-timing`, `flat-timing-tables`), the partitions' drop at the top (`check-partition-drop`) and the macro pin check, each with its bad-input case where it has one (scripts/); `make check-rebuild REBUILD=FOLDER` compares a second build of the same commit with this one (DEF and netlists byte for byte, GDS record for record apart from dates) |
+| `make checks` | four-state simulation, loop latency, reset gate, scan shift, clock report, flat timing in both delay models (`flat-timing`, `flat-timing-tables`), the partitions' drop at the top (`check-partition-drop`) and the macro pin check, each with its bad-input case where it has one (scripts/); `make check-rebuild REBUILD=FOLDER` compares a second build of the same commit with this one (DEF, netlist and GDS of every level byte for byte; the GDS merge writes no dates since 3e842ab) |
 | `make eco-src eco-bench` | the ECO revision's sources (eco/slice_saturation.patch applied to a copy in build/eco_src) and its testbench; `eco-bench-base-rtl` shows the ECO cases failing on the base RTL |
 | `make final-corr_slice_eco`, `final-flatfish_eco` | the ECO revision's slice, laid out on the base's routed database (flow/corr_slice_eco/), and the base top merged with it; `make check-eco-cell-count` counts the cells added or moved (at most 300) |
 | `make eco-flatfish` | the routed top's timing repair (flow/eco.tcl), ahead of its final stage |
