@@ -188,3 +188,53 @@ and the demod's SS timing view moves by up to 39.0 ps at llr_data[4] and 10 to
 20 ps at stat_freq (median 1.5 ps over 318 pins), so the top would have to be
 timed and repaired again on the new views in any case. Nothing of this was
 applied to the project's build.
+
+The top's estimate gate on the new demod (23 December, scratch)
+----------------------------------------------------------------
+
+To find why the top on the new demod missed at sign-off, the RTL change of
+61cd0d5 was applied to a clean clone of 297a35c and every level was built
+from it (scratch run eq-top-1), and the top was judged with
+``signoff run --only slack,clocks,parasitics`` in a folder of its own. The
+build repeats the first attempt exactly and adds the port skew, which that
+attempt had not run::
+
+  fail setup/func/SS: -0.005195 ns (at least 0), est_ready to u_estimate_report.read_pointer[2]$_DFF_P_/D; 2 of 11779 endpoints miss, by 0.009897 ns in all
+  fail port_skew/func/SS/core_clk: 0.037323 ns (at most 0.033895), u_estimate_report.est_data[53]$_DFF_P_/CLK at 0.5965, mean 0.5591; 65 of 141 port registers over
+
+The top's routed ECO stage (flow/eco.tcl) tells the sequence. Its port
+balance found no port register beyond 60% of the bound (mean 593.3 ps at
+SS), and its setup repair then stopped at -17.6 ps on the enable of the
+estimate report's output gate (u_estimate_report.u_output_gate.u_icg), so the
+useful-skew step put a buffer in front of that gate's clock pin. The gate's
+registers include the estimate port registers, so the buffer moved them
+later together, and after the stage 102 port registers lay beyond 60% of the
+bound, the mean having moved to 611.1 ps. Sign-off counts the input budget of
+est_ready from that mean, which costs est_ready's capture registers the
+5.2 ps.
+
+The enable path itself is short of room on any layout of this top::
+
+  599.3  mean clock arrival of the port registers (reference pin)
+  939.3  est_ready, input external delay 340 ps after it
+  1076.4 u_icg/ENA, after the input buffer and three gates (137.1 ps)
+  1058.9 required: the gate's clock at 1147.1 ps (469.2 ps after the edge),
+         less 20 ps uncertainty and 68.2 ps setup of the ICG
+
+The output gate sits high in the clock tree, about 130 ps ahead of the port
+registers' mean, and the ICG's setup takes another 68 ps, so of the 338 ps
+that the budget leaves, about 120 ps remain for the input buffer, the enable
+logic and their wires. The base top of top-final-12 meets it because its
+port registers' mean lies 26 ps later (625.4 ps) and its enable logic is
+shorter; a second scratch run (eq-top-2), in which the useful-skew step
+left gates with port registers behind them alone, kept the port balance but
+ended the stage with the enable at -17.6 ps in the flow.
+
+So the miss at the top does not come from the equalizer: it comes from the
+estimate output gate's enable, a path from the est_ready port that the top's
+clock tree and synthesis make pass or fail by a few picoseconds, and any
+change of the demod's views can move it. A fix of the equalizer lands only
+with a top whose estimate output gate has its clock no earlier than the port
+registers' leaves, or whose enable is taken from a register, and the latter
+changes the estimate link's handshake (doc/interface.rst). Neither was
+tried. Nothing of these scratch runs was applied to the project's build.
