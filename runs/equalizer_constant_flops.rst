@@ -224,9 +224,9 @@ The enable path itself is short of room on any layout of this top::
 The output gate sits high in the clock tree, about 130 ps ahead of the port
 registers' mean, and the ICG's setup takes another 68 ps, so of the 338 ps
 that the budget leaves, about 120 ps remain for the input buffer, the enable
-logic and their wires. The base top of top-final-12 meets it because its
-port registers' mean lies 26 ps later (625.4 ps) and its enable logic is
-shorter; a second scratch run (eq-top-2), in which the useful-skew step
+logic and their wires. In the base top the port registers' mean lies
+26 ps later (625.4 ps in its routed stage, which delayed no clock gate); its
+enable path was not read. A second scratch run (eq-top-2), in which the useful-skew step
 left gates with port registers behind them alone, kept the port balance but
 ended the stage with the enable at -17.6 ps in the flow.
 
