@@ -230,11 +230,30 @@ enable path was not read. A second scratch run (eq-top-2), in which the useful-s
 left gates with port registers behind them alone, kept the port balance but
 ended the stage with the enable at -17.6 ps in the flow.
 
+A third scratch run (eq-top-3) ran the port balance again after the useful
+skew. The routed stage then ended with no port register beyond 60% of the
+bound by its own count, and sign-off read setup +10.7 ps and hold +8.6 ps, but
+the port skew failed at SS::
+
+  fail port_skew/func/SS/core_clk: 0.047872 ns (at most 0.033895), u_estimate_report.active$_DFFE_PP_/CLK at 0.6074, mean 0.5595; 139 of 141 port registers over
+
+The stage balances the port registers against their own mean (634.5 ps after
+the second balance), while sign-off counts from the mean clock arrival of all
+5,656 clock pins (559.5 ps at SS on that build). A fourth scratch run
+(eq-top-4) took the mean of every register in the stage instead and read
+591.4 ps for it, 32 ps above sign-off's figure on the same layout, so the
+stage's and sign-off's clock arrivals do not agree either; that run ended the
+stage at -147.5 ps and was not judged. The port balance of the routed stage
+therefore aims at another mean than the one that sign-off judges, and the
+base top passes only because the two lie close on its layout. Neither
+change was kept.
+
 So the miss at the top does not come from the equalizer: it comes from the
 estimate output gate's enable, a path from the est_ready port that the top's
 clock tree and synthesis make pass or fail by a few picoseconds, and any
 change of the demod's views can move it. A fix of the equalizer lands only
 with a top whose estimate output gate has its clock no earlier than the port
-registers' leaves, or whose enable is taken from a register, and the latter
-changes the estimate link's handshake (doc/interface.rst). Neither was
-tried. Nothing of these scratch runs was applied to the project's build.
+registers' leaves, or whose enable is taken from a register (which changes
+the estimate link's handshake, doc/interface.rst), and with a port balance in
+the routed stage that counts from the mean that sign-off takes. None of
+these was carried through. Nothing of these scratch runs was applied to the project's build.
