@@ -243,10 +243,16 @@ the second balance), while sign-off counts from the mean clock arrival of all
 (eq-top-4) took the mean of every register in the stage instead and read
 591.4 ps for it, 32 ps above sign-off's figure on the same layout, so the
 stage's and sign-off's clock arrivals do not agree either; that run ended the
-stage at -147.5 ps and was not judged. The port balance of the routed stage
-therefore aims at another mean than the one that sign-off judges, and the
-base top passes only because the two lie close on its layout. Neither
-change was kept.
+stage at -147.5 ps and was not judged. A fifth scratch run (eq-top-5) took the
+mean from the constraints' own helper (mean_clock_arrival at the slow
+corner), which read 555.7 ps, close to sign-off's figure; against it all 141
+port registers of core_clk lay beyond 60% of the bound, about 37 ps late,
+and moving each of them one level up the tree left the stage at -136.4 ps.
+The port balance of the routed stage therefore aims at another mean than the
+one that sign-off judges, and on this top the port registers as a group sit
+late against the mean of all registers, which a balance of single registers
+after routing cannot mend; the clock tree has to place them. None of these
+changes was kept.
 
 So the miss at the top does not come from the equalizer: it comes from the
 estimate output gate's enable, a path from the est_ready port that the top's
