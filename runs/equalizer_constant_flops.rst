@@ -238,21 +238,23 @@ the port skew failed at SS::
   fail port_skew/func/SS/core_clk: 0.047872 ns (at most 0.033895), u_estimate_report.active$_DFFE_PP_/CLK at 0.6074, mean 0.5595; 139 of 141 port registers over
 
 The stage balances the port registers against their own mean (634.5 ps after
-the second balance), while sign-off counts from the mean clock arrival of all
-5,656 clock pins (559.5 ps at SS on that build). A fourth scratch run
+the second balance), while sign-off counts from its own mean clock arrival of
+core_clk (559.5 ps at SS on that build). A fourth scratch run
 (eq-top-4) took the mean of every register in the stage instead and read
 591.4 ps for it, 32 ps above sign-off's figure on the same layout, so the
 stage's and sign-off's clock arrivals do not agree either; that run ended the
 stage at -147.5 ps and was not judged. A fifth scratch run (eq-top-5) took the
 mean from the constraints' own helper (mean_clock_arrival at the slow
-corner), which read 555.7 ps, close to sign-off's figure; against it all 141
-port registers of core_clk lay beyond 60% of the bound, about 37 ps late,
-and moving each of them one level up the tree left the stage at -136.4 ps.
-The port balance of the routed stage therefore aims at another mean than the
-one that sign-off judges, and on this top the port registers as a group sit
-late against the mean of all registers, which a balance of single registers
-after routing cannot mend; the clock tree has to place them. None of these
-changes was kept.
+corner), which read 555.7 ps, close to sign-off's figure, but compared it
+with the stage's own arrivals of each register, which on that layout give
+591.4 ps for the mean of all registers (eq-top-4): the two measures are not
+on one footing, so all 141 port registers of core_clk seemed beyond 60% of
+the bound, the stage moved each of them one level up the tree and ended at
+-136.4 ps. That run says nothing about the registers' true distance from
+the mean. What the runs do show is that the routed stage's port balance
+measures arrivals otherwise than sign-off and aims at another mean; the base
+top passes sign-off's port skew all the same, and its two means were not
+compared. None of these changes was kept.
 
 So the miss at the top does not come from the equalizer: it comes from the
 estimate output gate's enable, a path from the est_ready port that the top's
