@@ -39,21 +39,47 @@ open under a fault of the command (signoff/pending), so the release bars
 fail on them by definition, and each run lasts about five hours
 (runs/top_drop_time.rst).
 
-``make signoff`` has not been timed in one piece. Its rebuild, the first
-three steps (both partitions with their views, the top, and the ECO
-revision's slice, views and top), took 344 s from a clean clone at commit
-4cb0534 into an empty build folder, beside the two tops' whole runs. Every
-DEF and netlist of that rebuild equals the one that the sign-off runs above
-and the tops' whole runs judged, byte for byte, and every GDS equals it
-record for record apart from the dates that each library and structure
-carries (``make check-rebuild REBUILD=FOLDER``, scripts/gds_compare.py, which
-fails on a layout with one box moved: ``make check-gds-compare-cases``).
-The runs' verdicts therefore hold for the layout that a clean checkout
-builds, though not for the GDS's bytes. The other parts were timed on
-this machine: the partitions' whole runs took 1,979 s (corr_slice) and
-2,198 s (demod) side by side at ``-j 5`` while the top's run used the rest of
-the machine, corr_slice_eco 529 s at ``-j 10``, and a top's whole run takes
-about five hours, nearly all of it the drop analysis.
+``make signoff`` in one piece
+-----------------------------
+
+``make signoff`` ran once from a clean clone of commit b7493ca into an empty
+build folder on a newly set up machine (15 cores), with its default thread
+counts (``-j 5`` for each partition, ``-j 7`` for each top) and ``--record``,
+from 15:14:05 UTC on 23 December:
+
+=======================================================  ==============  ============
+Step                                                     Ended (UTC)     Took
+=======================================================  ==============  ============
+Rebuild of every level of both revisions to GDS           15:20:22        377 s
+corr_slice, demod and corr_slice_eco side by side         15:39:12        1,130 s
+flatfish and flatfish_eco together                        not ended       over 18,600 s
+Own checks and the ECO's cell count                       not reached
+Whole target                                              not ended       over 20,100 s
+=======================================================  ==============  ============
+
+Both partitions and the ECO revision's slice passed, on the GDS that this
+clean checkout built (it writes no dates, so it equals the GDS of every
+later rebuild of the same commit byte for byte)::
+
+  SIGNOFF PASS corr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS corr_slice_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS demod: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and their ``--record`` left runs/signoff.csv unchanged, byte for byte (setup
++18.4, +10.0 and +12.4 ps, hold +8.9, +8.8 and +12.6 ps, 147 ECO cells). The
+two tops passed every check that had ended by 20:50 UTC (among them slack,
+clocks, sdc, equiv, lvs, drc, gatesim, bench, mutants and coverage) and were
+still in their drop analysis, which had run more than 4.5 hours, when the
+figures here were written; the target was therefore not timed to its end,
+and the tops' verdicts and the own checks of this run are not in this
+record. By the earlier whole runs of the tops (runs/top_drop_time.rst) the
+drop analysis alone takes 15,716 to 16,285 s, so the whole target needs more
+than 5.6 hours on this machine; how much more was not measured.
+
+The partitions' runs list lock as not applicable, because the clone stood
+where no ``../shared/lock`` is found; ``signoff run --only lock`` in the
+project's own checkout passes it at every level of both revisions, and
+``signoff lock`` reads ``LOCK PASS``.
 
 Since commit 3e842ab the GDS merge writes no dates in the library and
 structure headers (flow/merge_gds.py), and ``make check-rebuild`` compares

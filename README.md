@@ -6,7 +6,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-12. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-7 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
 
-**Status: corr_slice, demod and the ECO revision's slice corr_slice_eco are signed off (SIGNOFF PASS: 28, 28 and 29 checks, with the outline's die_area_um2 goals in; corr_slice_eco also passes `--release`). Neither top is signed off, and only their drop analysis stands in the way. The whole run of flatfish on top-final-12 from commit 7153cb7 (signoff 1.6d, 23 December, made after the partitions' own runs) passed 27 checks, among them both items of levels, and left the drop analysis open under its 'tool:' row; its verdict reads SIGNOFF FAIL only because the two pending rows for levels were still listed at that commit ("nothing fails under the pending row: remove the row"), and they are now removed. The whole run of flatfish_eco from 2eeacc6 passed 29 checks, levels among them, and failed the drop analysis alone, before its 'tool:' row was listed. Both analyses end at 2.06% on VDD and 2.51% on VSS at u_slice0's centre node, where the command draws a partition's whole current, a fault of the command that signoff/pending lists (below).** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The base figures below come from whole sign-off runs of 23 December on the databases built at commit 2ecdf2a (runs slice-final-5, demod-final-7 and top-final-12; runs/signoff.csv), and corr_slice was run again at 90a0e9f with its own slice bench. Later commits change documents, checks, the ECO revision's layout stage and the hand-off target, not the base revision's RTL or layout scripts; a clean clone at 4cb0534 rebuilds every level's DEF and netlist byte for byte (runs/release.rst).
+**Status: corr_slice, demod and the ECO revision's slice corr_slice_eco are signed off (SIGNOFF PASS: 28, 28 and 29 checks, with the outline's die_area_um2 goals in; corr_slice_eco also passes `--release`). Neither top is signed off, and only their drop analysis stands in the way. The whole run of flatfish on top-final-12 from commit 7153cb7 (signoff 1.6d, 23 December, made after the partitions' own runs) passed 27 checks, among them both items of levels, and left the drop analysis open under its 'tool:' row; its verdict reads SIGNOFF FAIL only because the two pending rows for levels were still listed at that commit ("nothing fails under the pending row: remove the row"), and they are now removed. The whole run of flatfish_eco from 2eeacc6 passed 29 checks, levels among them, and failed the drop analysis alone, before its 'tool:' row was listed. Both analyses end at 2.06% on VDD and 2.51% on VSS at u_slice0's centre node, where the command draws a partition's whole current, a fault of the command that signoff/pending lists (below).** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The base figures below come from whole sign-off runs of 23 December on the databases built at commit 2ecdf2a (runs slice-final-5, demod-final-7 and top-final-12; runs/signoff.csv), and corr_slice was run again at 90a0e9f with its own slice bench. Later commits change documents, checks, the ECO revision's layout stage, the hand-off target and the GDS merge (no dates since 3e842ab), not the base revision's RTL or layout scripts. `make signoff` from a clean clone at b7493ca (23 December) rebuilt every level and gave SIGNOFF PASS again at corr_slice, demod and corr_slice_eco (27, 27 and 28 checks; lock is not applicable there, as the clone stood outside the project's folder, and passes in the project's checkout), with the recorded figures unchanged; its two tops were still in their drop analysis when these figures were written (runs/release.rst). A rebuild of the same commit gives every level's DEF, netlist and GDS byte for byte (`make check-rebuild`).
 
 ## Targets and results
 
@@ -66,7 +66,7 @@ Open, each with its figure and cause in signoff/pending:
 - Flat timing in the place-and-route timer's joint-input model: -14.6 ps at SS inside the demod's equalizer. The cause is 180 equalizer flops with a constant D, which that model takes as one signal at several adder inputs. Wiring those bits as constants fixed the path (+35.6 ps in both models), but the top built on that demod missed the estimate link's input by 5.2 ps at sign-off, and the change was taken back. Threshold swaps in place mend setup in that model but break its FF hold on the same chain, and the netlist update of the routed demod with the RTL fix moves the demod's port views by up to 39 ps, so the fix must come with a top timed again on the new demod (runs/equalizer_constant_flops.rst). With each input timed alone, as the Liberty tables and sign-off time them, flat timing passes (`make flat-timing-tables`).
 - The demod channel holds 16 repeaters of the nets that pass the demod to channel 3 (runs/top_channels.rst).
 - Mutant survivors: demod 23 and flatfish 108 differ from the design only under inputs that the specification leaves undefined, and are argued, not killed, in tb/README.rst.
-- `make signoff` has not been run in one piece: a top's whole run takes about five hours, nearly all of it the drop analysis. Its rebuild (344 s) and the partitions' and ECO slice's runs were timed separately (runs/release.rst).
+- `make signoff` has not been timed to its end: from a clean clone at b7493ca its rebuild and the three partitions' runs (all SIGNOFF PASS) took 1,507 s, and the two tops' runs were still in their drop analysis after 18,600 s, so the target takes more than 5.6 hours, against the six that a session allows (runs/release.rst).
 
 ## Building
 
@@ -74,10 +74,10 @@ The flow needs the tools in tools/README.rst (which also says which tool runs ea
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at commit 9fae47c, with `env -i` (no HOME) and THREADS=3, `.ci/run` passed in 753 s on this 15-core machine, with the two tops' whole sign-off runs (each in its single-threaded drop analysis) beside it (911 s at 6481f86) |
+| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at commit 297a35c, with `env -i` (no HOME but a PATH) and THREADS=3, `.ci/run` passed in 801 s on a newly set up 15-core machine, with the two tops' whole sign-off runs (each in its single-threaded drop analysis) beside it (753 s at 9fae47c) |
 | `make final-LEVEL` | synthesis to merged GDS of corr_slice, demod or flatfish |
 | `make views-LEVEL` | a partition's abstract LEF and Liberty at SS, TT and FF |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` with `--record` on the three partitions side by side and on the two tops together, then the project's own checks and the ECO's cell count. Its wall time has not been measured in one piece: the rebuild took 344 s from a clean clone at 4cb0534 (runs/release.rst), the partitions' runs take 33 to 37 minutes side by side, and a top's run about five hours, nearly all of it the drop analysis (runs/top_drop_time.rst), so the target needs about six hours |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` with `--record` on the three partitions side by side and on the two tops together, then the project's own checks and the ECO's cell count. From a clean clone at b7493ca on 23 December the rebuild took 377 s and the three partitions' runs 1,130 s (all three SIGNOFF PASS); the tops' runs were still in their drop analysis after 18,600 s when these figures were written, so the target's whole wall time is not measured, only that it exceeds 5.6 hours (runs/release.rst) |
 | `make checks` | four-state simulation, loop latency, reset gate, scan shift, clock report, flat timing in both delay models (`flat-timing`, `flat-timing-tables`), the partitions' drop at the top (`check-partition-drop`) and the macro pin check, each with its bad-input case where it has one (scripts/); `make check-rebuild REBUILD=FOLDER` compares a second build of the same commit with this one (DEF, netlist and GDS of every level byte for byte; the GDS merge writes no dates since 3e842ab) |
 | `make eco-src eco-bench` | the ECO revision's sources (eco/slice_saturation.patch applied to a copy in build/eco_src) and its testbench; `eco-bench-base-rtl` shows the ECO cases failing on the base RTL |
 | `make final-corr_slice_eco`, `final-flatfish_eco` | the ECO revision's slice, laid out on the base's routed database (flow/corr_slice_eco/), and the base top merged with it; `make check-eco-cell-count` counts the cells added or moved (at most 300) |
