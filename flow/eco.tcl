@@ -284,6 +284,67 @@ proc gated_registers {inst} {
   return $found
 }
 
+# clock gates short of setup at their enable on an ASAP7 DC cell take a plain
+# ICG of the same threshold. The DC cells need about 25 ps more setup at SS
+# than the plain ones of any drive, which repair_timing does not weigh, as it
+# leaves the cells of the clock network alone. Of the plain cells that take
+# the enable at least half way to the margin, the gate takes the one whose
+# registers' mean clock arrival moves least; the setup repair after it does
+# the rest
+proc gated_mean_arrival {inst} {
+  set total 0.0
+  set count 0
+  foreach register [gated_registers $inst] {
+    set arrival [get_property [get_pins "[get_full_name [get_cells [$register getName]]]/CLK"] arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+set plain 0
+foreach pin [get_pins -hierarchical */ENA] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {![regexp {^ICGx[0-9p]+DC_ASAP7_75t_(SL|L|R)$} $master -> flavor]} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF" || $slack >= $eco_setup_margin} {
+    continue
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  set arrival [gated_mean_arrival $inst]
+  set best ""
+  foreach drive {1 2 3 4 5} {
+    set candidate [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_$flavor]
+    if {$candidate eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $candidate
+    set enable [get_property $pin slack_max]
+    set shift [expr {abs([gated_mean_arrival $inst] - $arrival)}]
+    puts [format "eco: %s as %s: enable at %.1f ps, registers' clock moves %.1f ps" [$inst getName] [$candidate getName] $enable $shift]
+    if {$enable > $slack + 0.5 * ($eco_setup_margin - $slack) && ($best eq "" || $shift < [lindex $best 1])} {
+      set best [list $candidate $shift]
+    }
+  }
+  if {$best eq ""} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "eco: [$inst getName] keeps $master"
+    continue
+  }
+  $inst swapMaster [lindex $best 0]
+  incr plain
+  puts "eco: [$inst getName] from $master to [[lindex $best 0] getName]"
+}
+puts "eco: $plain clock gates from a DC cell to a plain one"
+if {$plain > 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+
 set skewed 0
 set skew_master [[ord::get_db] findMaster $eco_skew_buffer]
 foreach pin [get_pins -hierarchical */ENA] {
@@ -312,6 +373,28 @@ foreach pin [get_pins -hierarchical */ENA] {
     puts "eco: [$inst getName] enable at $slack ps, registers launch at $launch ps, no skew"
     continue
   }
+  # port registers behind the gate must stay within the share of their bound
+  set latest ""
+  if {[info exists eco_port_skew_share]} {
+    set ports [port_clock_pins]
+    set stats [port_clock_means $ports $eco_port_skew_bound]
+    foreach register [gated_registers $inst] {
+      set name [get_full_name [get_cells [$register getName]]]
+      if {![dict exists $ports $name]} {
+        continue
+      }
+      set clock_pin [dict get $ports $name]
+      lassign [dict get $stats [get_full_name [lindex [get_property $clock_pin clocks] 0]]] mean bound
+      set offset [expr {[get_property $clock_pin arrival_max_rise] + $eco_port_delay_step - $mean}]
+      if {$offset > $eco_port_skew_share * $bound && ($latest eq "" || $offset > $latest)} {
+        set latest $offset
+      }
+    }
+  }
+  if {$latest ne ""} {
+    puts [format "eco: %s enable at %.1f ps, its port registers would reach %+.1f ps from the mean, no skew" [$inst getName] $slack $latest]
+    continue
+  }
   set buffer [odb::dbInst_create [ord::get_db_block] $skew_master [$inst getName]_skew]
   set clock_iterm [$inst findITerm CLK]
   set clock_net [$clock_iterm getNet]
@@ -329,6 +412,139 @@ foreach pin [get_pins -hierarchical */ENA] {
 }
 puts "eco: $skewed clock gates delayed"
 if {$skewed > 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
+
+# the first cell up a clock net that is not a buffer: a clock gate, or none
+# for the root's port
+proc clock_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# the leaf net of the same clock and the same clock gate, with a register
+# within eco_leaf_radius of a given one, whose registers' clock arrives after
+# that one's and no later than a limit: the earliest at or after the wanted
+# arrival, else the latest
+proc later_leaf {inst arrival want limit} {
+  global eco_leaf_radius
+  set block [ord::get_db_block]
+  set own [[$inst findITerm CLK] getNet]
+  set source [clock_source $own]
+  lassign [$inst getLocation] x y
+  set reach [expr {$eco_leaf_radius * [$block getDbUnitsPerMicron]}]
+  set best ""
+  set best_arrival 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $own} {
+      continue
+    }
+    set driver ""
+    set sink ""
+    set near 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set sink [$iterm getInst]
+        lassign [$sink getLocation] sx sy
+        if {abs($sx - $x) + abs($sy - $y) <= $reach} {
+          set near 1
+        }
+      }
+    }
+    if {$driver eq "" || !$near || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [get_pins "[get_full_name [get_cells [$sink getName]]]/CLK"]
+    if {[get_property $clock_pin clocks] ne [get_property [get_pins "[get_full_name [get_cells [$inst getName]]]/CLK"] clocks]} {
+      continue
+    }
+    set at [get_property $clock_pin arrival_max_rise]
+    if {$at <= $arrival || $at > $limit || [clock_source $net] ne $source} {
+      continue
+    }
+    # the earliest leaf that gives the wanted arrival, else the latest
+    if {$best eq "" || ($best_arrival < $want && $at > $best_arrival) || ($at >= $want && $at < $best_arrival)} {
+      set best $net
+      set best_arrival $at
+    }
+  }
+  return $best
+}
+
+# registers that capture an input port short of the margin move to a later
+# leaf of their clock and clock gate nearby, where their clock then stays
+# within the share of the port registers' bound from the mean and their own
+# launches have the room. Sign-off counts an input's budget from the register
+# nearest the mean, late, and the capture early, so an input path whose
+# capture register sits early in the tree loses that distance too
+set captured 0
+if {[info exists eco_port_skew_share]} {
+  set stats [port_clock_means [port_clock_pins] $eco_port_skew_bound]
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set clock_pin [get_pins $name/CLK]
+    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+    if {![dict exists $stats $clock]} {
+      continue
+    }
+    lassign [dict get $stats $clock] mean bound
+    set launch INF
+    foreach output {Q QN} {
+      set out [get_pins -quiet $name/$output]
+      if {[llength $out] == 0} {
+        continue
+      }
+      set value [get_property $out slack_max]
+      if {$value ne "" && $value ne "INF" && ($launch eq "INF" || $value < $launch)} {
+        set launch $value
+      }
+    }
+    set slack [get_property $path slack]
+    if {$launch ne "INF" && $launch < $eco_skew_room} {
+      puts [format "eco: %s captures an input at %.1f ps, launches at %.1f ps, no move" $name $slack $launch]
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set inst [[ord::get_db_block] findInst $name]
+    set iterm [$inst findITerm CLK]
+    set leaf [later_leaf $inst $arrival [expr {$arrival + $eco_setup_margin - $slack}] \
+      [expr {$mean + $eco_port_skew_share * $bound}]]
+    if {$leaf eq ""} {
+      puts [format "eco: %s captures an input at %.1f ps, clock at %.1f ps against a mean of %.1f ps, no later leaf" \
+        $name $slack $arrival $mean]
+      continue
+    }
+    set leaf_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    dict set rewired [$leaf_net getName] $leaf_net
+    dict set rewired [$leaf getName] $leaf
+    incr captured
+    puts [format "eco: %s captures an input at %.1f ps, moved from %s to %s, clock from %.1f to %.1f ps against a mean of %.1f ps, now %.1f ps" \
+      $name $slack [$leaf_net getName] [$leaf getName] $arrival [get_property $clock_pin arrival_max_rise] $mean \
+      [get_property $pin slack_max]]
+  }
+}
+puts "eco: $captured input capture registers moved"
+if {$captured > 0} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin

@@ -17,6 +17,9 @@ set eco_setup_margin 10
 # registers behind it launch with this much slack
 set eco_skew_buffer BUFx4_ASAP7_75t_R
 set eco_skew_room 40
+# a register that captures an input short of the margin may move to a later
+# leaf of its clock within this reach, in um
+set eco_leaf_radius 40
 # sign-off holds the clock arrival of every register on a port path within 5%
 # of the period of their mean; one that arrives later than this share of that
 # bound takes its clock from one level higher in the tree
