@@ -107,9 +107,8 @@ $(1)_ENV = DESIGN_NAME=$(1) RESULTS_DIR=$(CURDIR)/$$($(1)_B) REPORTS_DIR=$(CURDI
 .PHONY: synth-$(1) $(foreach stage,$(STAGES) eco views image lec record run check-floorplan,$(stage)-$(1))
 
 # synthesis
-# a top synthesizes against its blocks' timing views where they exist, else
-# with the blocks as black boxes
-$$($(1)_B)/synth.stamp: FORCE
+# a top synthesizes against its blocks' timing views, so they are built first
+$$($(1)_B)/synth.stamp: $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/views/$(b).lef) FORCE
 	$$(call stamp,$$(wildcard $$(call level_libs,$(1),SS)) $$(RTL_$(1)) $$(wildcard rtl/*.svh) $$($(1)_SDC_ALL) tools/synth.tcl tools/tools.mk,$(SYNTH_EFFORT) $(SYNTH_DONT_USE_CELLS))
 
 $$($(1)_B)/synth.v: $$($(1)_B)/synth.stamp
