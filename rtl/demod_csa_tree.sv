@@ -8,6 +8,7 @@ module demod_csa_tree #(
 );
 
   // three rows to two, modulo 2^WIDTH
+  // demod_equalizer repeats this grouping to find the constant bits of its rows
   localparam int GROUPS = ROWS / 3;
   localparam int NEXT_ROWS = ROWS - GROUPS;
 

@@ -31,12 +31,19 @@ module demod_equalizer
   // each booth row carries -2^12 at its own weight, and the sum is rounded by 2^9
   localparam logic [WIDTH-1:0] ROW_OFFSETS = WIDTH'(PRODUCTS * 4096 * 1365);
   localparam logic [WIDTH-1:0] CONSTANT = WIDTH'(512) - ROW_OFFSETS;
+  localparam int MIDDLE_BITS = MIDDLE_ROWS * WIDTH;
+  localparam int LATE_BITS = LATE_ROWS * WIDTH;
 
   typedef struct packed {
     logic [DIGITS-1:0] negative;
     logic [DIGITS-1:0] two;
     logic [DIGITS-1:0] one;
   } booth_t;
+
+  typedef struct packed {
+    logic [ROWS-1:0][WIDTH-1:0] known;
+    logic [ROWS-1:0][WIDTH-1:0] value;
+  } row_constants_t;
 
   typedef struct packed {
     logic       valid;
@@ -79,6 +86,79 @@ module demod_equalizer
     end
     return row;
   endfunction
+
+  // constant bits of the rows
+  function automatic row_constants_t input_constants();
+    row_constants_t rows;
+    rows.known = '1;
+    rows.value = '0;
+    for (int p = 0; p < PRODUCTS; p++) begin
+      for (int k = 0; k < DIGITS; k++) begin
+        rows.known[p*(DIGITS+1)+k] = ~(WIDTH'(13'h1fff) << (2 * k));
+        rows.known[p*(DIGITS+1)+DIGITS][2*k] = 1'b0;
+      end
+    end
+    rows.value[ROWS-1] = CONSTANT;
+    return rows;
+  endfunction
+
+  // follows the grouping of demod_csa_tree, three rows to a sum and a carry row
+  function automatic row_constants_t reduce_constants(input row_constants_t rows, input int count, input int out_rows);
+    row_constants_t next;
+    int groups;
+    logic [WIDTH-1:0] zeros;
+    logic [WIDTH-1:0] ones;
+    logic [2:0][WIDTH-1:0] known;
+    logic [2:0][WIDTH-1:0] value;
+    while (count > out_rows) begin
+      groups = count / 3;
+      next.known = '1;
+      next.value = '0;
+      for (int g = 0; g < groups; g++) begin
+        for (int i = 0; i < 3; i++) begin
+          known[i] = rows.known[3*g+i];
+          value[i] = rows.value[3*g+i];
+        end
+        zeros = (known[0] & ~value[0] & known[1] & ~value[1]) | (known[0] & ~value[0] & known[2] & ~value[2])
+              | (known[1] & ~value[1] & known[2] & ~value[2]);
+        ones = (known[0] & value[0] & known[1] & value[1]) | (known[0] & value[0] & known[2] & value[2])
+             | (known[1] & value[1] & known[2] & value[2]);
+        next.known[2*g] = known[0] & known[1] & known[2];
+        next.value[2*g] = (value[0] ^ value[1] ^ value[2]) & next.known[2*g];
+        next.known[2*g+1] = {zeros[WIDTH-2:0] | ones[WIDTH-2:0], 1'b1};
+        next.value[2*g+1] = {ones[WIDTH-2:0], 1'b0};
+      end
+      for (int r = 3 * groups; r < count; r++) begin
+        next.known[r-groups] = rows.known[r];
+        next.value[r-groups] = rows.value[r];
+      end
+      rows = next;
+      count = count - groups;
+    end
+    for (int r = count; r < ROWS; r++) begin
+      rows.known[r] = '1;
+      rows.value[r] = '0;
+    end
+    return rows;
+  endfunction
+
+  function automatic int live_below(input logic [MIDDLE_BITS-1:0] known, input int position);
+    int count;
+    count = 0;
+    for (int b = 0; b < position; b++) begin
+      count += int'(!known[b]);
+    end
+    return count;
+  endfunction
+
+  localparam row_constants_t MIDDLE_CONSTANTS = reduce_constants(input_constants(), ROWS, MIDDLE_ROWS);
+  localparam row_constants_t LATE_CONSTANTS = reduce_constants(MIDDLE_CONSTANTS, MIDDLE_ROWS, LATE_ROWS);
+  localparam logic [MIDDLE_BITS-1:0] MIDDLE_KNOWN = MIDDLE_CONSTANTS.known[MIDDLE_ROWS-1:0];
+  localparam logic [MIDDLE_BITS-1:0] MIDDLE_VALUE = MIDDLE_CONSTANTS.value[MIDDLE_ROWS-1:0];
+  localparam logic [LATE_BITS-1:0] LATE_KNOWN = LATE_CONSTANTS.known[LATE_ROWS-1:0];
+  localparam logic [LATE_BITS-1:0] LATE_VALUE = LATE_CONSTANTS.value[LATE_ROWS-1:0];
+  localparam int MIDDLE_LIVE = live_below(MIDDLE_KNOWN, MIDDLE_BITS);
+  localparam int LATE_LIVE = live_below(MIDDLE_BITS'(LATE_KNOWN), LATE_BITS);
 
   // tap settings, booth coded as they load with the marked symbol
   logic   tap_clk;
@@ -163,10 +243,10 @@ module demod_equalizer
   end
 
   // first stage: booth rows of every tap, partly reduced
-  logic [ROWS-1:0][WIDTH-1:0]        real_rows;
-  logic [ROWS-1:0][WIDTH-1:0]        imag_rows;
-  logic [MIDDLE_ROWS-1:0][WIDTH-1:0] real_middle;
-  logic [MIDDLE_ROWS-1:0][WIDTH-1:0] imag_middle;
+  logic [ROWS-1:0][WIDTH-1:0] real_rows;
+  logic [ROWS-1:0][WIDTH-1:0] imag_rows;
+  logic [MIDDLE_BITS-1:0]     real_middle;
+  logic [MIDDLE_BITS-1:0]     imag_middle;
 
   for (genvar d = 0; d < DELAY_TAPS; d++) begin : g_tap
     logic [11:0] sample_i;
@@ -216,13 +296,34 @@ module demod_equalizer
     .reduced(imag_middle)
   );
 
-  logic [MIDDLE_ROWS-1:0][WIDTH-1:0] real_middle_q;
-  logic [MIDDLE_ROWS-1:0][WIDTH-1:0] imag_middle_q;
-  tag_t                              first_tag;
+  // Bits that the tree leaves constant are wired as constants, not registered.
+  // Synthesis keeps every register, and the place-and-route timer takes flops
+  // that hold a constant as one signal switching at several inputs of the
+  // adders behind them, so that the second stage misses setup.
+  logic [MIDDLE_LIVE-1:0] real_middle_live;
+  logic [MIDDLE_LIVE-1:0] imag_middle_live;
+  logic [MIDDLE_LIVE-1:0] real_middle_q;
+  logic [MIDDLE_LIVE-1:0] imag_middle_q;
+  logic [MIDDLE_BITS-1:0] real_middle_rows;
+  logic [MIDDLE_BITS-1:0] imag_middle_rows;
+  tag_t                   first_tag;
+
+  for (genvar b = 0; b < MIDDLE_BITS; b++) begin : g_middle_bit
+    if (MIDDLE_KNOWN[b]) begin : g_constant
+      assign real_middle_rows[b] = MIDDLE_VALUE[b];
+      assign imag_middle_rows[b] = MIDDLE_VALUE[b];
+    end else begin : g_live
+      localparam int INDEX = live_below(MIDDLE_KNOWN, b);
+      assign real_middle_live[INDEX] = real_middle[b];
+      assign imag_middle_live[INDEX] = imag_middle[b];
+      assign real_middle_rows[b] = real_middle_q[INDEX];
+      assign imag_middle_rows[b] = imag_middle_q[INDEX];
+    end
+  end
 
   always_ff @(posedge first_clk) begin
-    real_middle_q <= real_middle;
-    imag_middle_q <= imag_middle;
+    real_middle_q <= real_middle_live;
+    imag_middle_q <= imag_middle_live;
     first_tag.kind <= line_tag.kind;
     first_tag.rot <= line_tag.rot;
     if (reset) begin
@@ -235,18 +336,22 @@ module demod_equalizer
   end
 
   // second stage: further reduction
-  logic [LATE_ROWS-1:0][WIDTH-1:0] real_late;
-  logic [LATE_ROWS-1:0][WIDTH-1:0] imag_late;
-  logic [LATE_ROWS-1:0][WIDTH-1:0] real_late_q;
-  logic [LATE_ROWS-1:0][WIDTH-1:0] imag_late_q;
-  tag_t                            second_tag;
+  logic [LATE_BITS-1:0] real_late;
+  logic [LATE_BITS-1:0] imag_late;
+  logic [LATE_LIVE-1:0] real_late_live;
+  logic [LATE_LIVE-1:0] imag_late_live;
+  logic [LATE_LIVE-1:0] real_late_q;
+  logic [LATE_LIVE-1:0] imag_late_q;
+  logic [LATE_BITS-1:0] real_late_rows;
+  logic [LATE_BITS-1:0] imag_late_rows;
+  tag_t                 second_tag;
 
   demod_csa_tree #(
     .ROWS(MIDDLE_ROWS),
     .WIDTH(WIDTH),
     .OUT_ROWS(LATE_ROWS)
   ) u_real_second (
-    .rows(real_middle_q),
+    .rows(real_middle_rows),
     .reduced(real_late)
   );
 
@@ -255,13 +360,26 @@ module demod_equalizer
     .WIDTH(WIDTH),
     .OUT_ROWS(LATE_ROWS)
   ) u_imag_second (
-    .rows(imag_middle_q),
+    .rows(imag_middle_rows),
     .reduced(imag_late)
   );
 
+  for (genvar b = 0; b < LATE_BITS; b++) begin : g_late_bit
+    if (LATE_KNOWN[b]) begin : g_constant
+      assign real_late_rows[b] = LATE_VALUE[b];
+      assign imag_late_rows[b] = LATE_VALUE[b];
+    end else begin : g_live
+      localparam int INDEX = live_below(MIDDLE_BITS'(LATE_KNOWN), b);
+      assign real_late_live[INDEX] = real_late[b];
+      assign imag_late_live[INDEX] = imag_late[b];
+      assign real_late_rows[b] = real_late_q[INDEX];
+      assign imag_late_rows[b] = imag_late_q[INDEX];
+    end
+  end
+
   always_ff @(posedge second_clk) begin
-    real_late_q <= real_late;
-    imag_late_q <= imag_late;
+    real_late_q <= real_late_live;
+    imag_late_q <= imag_late_live;
     second_tag.kind <= first_tag.kind;
     second_tag.rot <= first_tag.rot;
     if (reset) begin
@@ -298,7 +416,7 @@ module demod_equalizer
     .ROWS(LATE_ROWS),
     .WIDTH(WIDTH)
   ) u_real_third (
-    .rows(real_late_q),
+    .rows(real_late_rows),
     .reduced(real_pair)
   );
 
@@ -306,7 +424,7 @@ module demod_equalizer
     .ROWS(LATE_ROWS),
     .WIDTH(WIDTH)
   ) u_imag_third (
-    .rows(imag_late_q),
+    .rows(imag_late_rows),
     .reduced(imag_pair)
   );
 
