@@ -141,3 +141,8 @@ Changes during closure
      - medium
      - The ECO layout makes the change in the base's own adder gates: the carry-in enters at the bit-0 generate, and the clamp's up and down conditions come from the carry into bit 21 with the operands' signs and bits 21 and 22, two majority gates ahead of the sign bit. 147 cells are added or moved
      - flow/corr_slice_eco/patch.tcl; both equivalence proofs, the scan shift and sign-off of corr_slice_eco (runs/eco_slice.rst)
+   * - C4
+     - The equalizer registered every bit of its carry-save rows, 180 of them constant. The layout timer takes flops with a constant D as one signal, so full adders that two or three of them reach switched their inputs together in its model, and flat timing missed setup by 14.6 ps at SS in the equalizer
+     - medium
+     - The equalizer finds the bits that its carry-save tree leaves constant at elaboration and wires them into the next tree, where synthesis folds them; only the others are registered. The top's routed stage gives a clock gate short at its enable the plain ICG in place of a DC cell, and moves an input's capture registers to a later leaf within the port-skew bound, which the top on the new demod's views needed
+     - flat timing in both delay models (make flat-timing, flat-timing-tables); the bench, mutants and equivalence of the demod; runs/equalizer_constant_flops.rst

@@ -265,3 +265,80 @@ registers' leaves, or whose enable is taken from a register (which changes
 the estimate link's handshake, doc/interface.rst), and with a port balance in
 the routed stage that counts from the mean that sign-off takes. None of
 these was carried through. Nothing of these scratch runs was applied to the project's build.
+
+The fix landed (23 December, scratch run eq-top-6)
+--------------------------------------------------
+
+Run eq-top-6 built every level from a clean clone of 450f37c with the RTL
+change of 61cd0d5 in a build folder of its own, and read the top's routed
+stage on the new demod's views. Two causes came out of the layout's own
+reports:
+
+- The estimate output gate had become an ICGx6p67DC (ICGx8DC at the routed
+  stage) where the base top has an ICGx5. At SS the DC cells need 65.3 ps of
+  setup at the enable, the plain ones 39.8 ps. Trying every master on the
+  gate of the routed database gave::
+
+    ICGx5_ASAP7_75t_SL         ENA slack   26.1  leaf arrival  735.7
+    ICGx8DC_ASAP7_75t_SL       ENA slack    1.8  leaf arrival  723.4
+
+  so the enable's shortfall was the cell, not the tree, and the useful-skew
+  step that delayed the gate's clock (and with it the 65 estimate port
+  registers) mended the wrong thing.
+- Once the gate was left alone, sign-off read -4.3 ps on est_ready to
+  u_estimate_report.read_pointer[2], and the routed stage read -3.3 ps on the
+  same path: the two timers agree there. The capture registers sat on a leaf
+  about 7 ps earlier than the port registers' mean, and sign-off counts the
+  input budget from the register nearest the mean (late) against the capture
+  (early). est_ready crosses the plain middle channel from the north edge,
+  116 um of wire from the port to its input buffer in the band.
+
+The routed stage (flow/eco.tcl, commit 6e4da5b) now does three things
+more:
+
+- A clock gate short of the margin at its enable on a DC cell takes the plain
+  ICG of the same threshold that moves its registers' clock least, among those
+  that take the enable at least half way to the margin.
+- A clock gate is not delayed where its port registers would leave 60% of the
+  port-skew bound.
+- A register that captures an input port short of the margin moves to a
+  later leaf of the same clock and the same clock gate, with a register within
+  40 um, as long as its clock stays within 60% of the bound from the port
+  registers' mean. A clock buffer in front of the register was tried first and
+  dropped: the fastest (BUFx4, SLVT) added 28 ps, past the bound.
+
+The stage's log on eq-top-6::
+
+  eco: u_estimate_report.u_output_gate.u_icg from ICGx6p67DC_ASAP7_75t_SL to ICGx5_ASAP7_75t_SL
+  eco: u_estimate_report.u_output_gate.u_icg enable at 6.1 ps, its port registers would reach +33.0 ps from the mean, no skew
+  eco: u_estimate_report.read_pointer[2]$_DFF_P_ captures an input at -4.4 ps, moved from clknet_leaf_59_core_clk to clknet_leaf_60_core_clk, clock from 600.9 to 611.6 ps against a mean of 594.4 ps, now 7.2 ps
+  eco: u_estimate_report.read_pointer[1]$_DFF_P_ captures an input at -3.9 ps, moved from clknet_leaf_59_core_clk to clknet_leaf_60_core_clk, clock from 600.4 to 618.3 ps against a mean of 594.4 ps, now 15.3 ps
+  eco: u_estimate_report.read_pointer[3]$_DFF_P_ captures an input at 1.2 ps, moved from clknet_leaf_59_core_clk to clknet_leaf_61_core_clk, clock from 599.9 to 611.1 ps against a mean of 594.4 ps, now 11.2 ps
+  eco: core_clk: 141 port registers, mean clock arrival 595.3 ps, bound 33.9 ps
+  eco: 0 port registers beyond 60% of the bound
+
+A first version took any nearby leaf of the clock and moved read_pointer to a
+leaf behind another clock gate, which would have changed the function; the
+leaf must now share the register's clock gate (or the root). That layout
+was caught in the stage's log and never judged.
+
+``signoff run --only parasitics,slack,clocks`` on eq-top-6, and the project's
+flat-timing checks on the sign-off netlists and parasitics of the three
+levels (``--only parasitics`` for the partitions)::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  figures: period_ns=0.6779 setup_slack_ns=0.005833 hold_slack_ns=0.004063   (port_skew_ns=0.016483)
+  flat_timing: func SS: setup 5.7 ps, hold 14.8 ps      (joint-input model and tables alike)
+  flat_timing: func FF: setup 136.5 ps, hold 3.4 ps
+
+The worst flat setup is the demapper's ripple carry (+5.7 ps, as on the demod
+alone, above), and the worst flat hold is sym_valid into the symbol path's
+input gate at the top (+3.4 ps). The equalizer's middle-to-late path no
+longer binds. ``signoff run --only lock,design,bench,mutants,coverage,rtl,equiv``
+passed on demod (mutants 28 of 30: 8 and 23 survive as argued in
+tb/README.rst, and sign-off proved mutant 10 equivalent) and on flatfish, and
+both proofs of ``make lec-demod`` and ``make lec-flatfish`` ended with exit 0.
+The RTL change was then taken in again (c4114f2) with the stage's change,
+and the flat-timing row left signoff/pending. The figures of the whole
+sign-off runs of that commit are in runs/release.rst.

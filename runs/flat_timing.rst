@@ -3,6 +3,31 @@ Flat timing across the hierarchy
 
 scripts/flat_timing reads the final netlists that sign-off wrote for the top, the slice (one netlist for all four instances) and the demod, links them flat under the top, reads each level's extracted SPEF with read_spef -path for every partition instance, and times the top's SDC in both modes at SS and FF.
 
+Fifth run
+---------
+
+On the sign-off netlists and parasitics of the scratch build eq-top-6
+(``signoff run --only parasitics`` for the slice and the demod, and
+``--only parasitics,slack,clocks`` for the top), with the equalizer's
+constant bits wired (runs/equalizer_constant_flops.rst):
+
+=====  ======  ======================  ======================
+Mode   Corner  Joint inputs            Each input on its own
+               (setup / hold)          (setup / hold)
+=====  ======  ======================  ======================
+func   SS      +5.7 / +14.8 ps         +5.7 / +14.8 ps
+func   FF      +136.5 / +3.4 ps        +136.5 / +3.4 ps
+shift  SS      +6476.2 / +14.8 ps      +6476.2 / +14.8 ps
+shift  FF      +6688.2 / +3.4 ps       +6688.2 / +3.4 ps
+=====  ======  ======================  ======================
+
+Both models now agree at every mode and corner. The worst setup is the
+demapper's ripple carry inside the demod (+5.7 ps), and the worst hold is
+sym_valid into the top's symbol-path input gate (+3.4 ps at FF). The row
+flat_timing/func/SS/setup has left signoff/pending. The whole sign-off runs
+of the commit that took the change in (runs/release.rst) give the figures
+that the README quotes.
+
 Fourth run
 ----------
 
