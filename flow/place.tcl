@@ -15,6 +15,10 @@ if {[file exists $::env(LEVEL_DIR)/scan_stitch.tcl]} {
 
 # placement
 global_placement -timing_driven -routability_driven -density $place_density
+# a level may move cells that the placer left where they must not stand
+if {[info procs clear_channels] ne ""} {
+  clear_channels
+}
 estimate_parasitics -placement
 
 # ports and electrical repair
@@ -27,6 +31,10 @@ estimate_parasitics -placement
 repair_setup_within_slvt $slvt_margin $setup_margin
 detailed_placement
 improve_placement
+if {[info procs clear_channels] ne ""} {
+  clear_channels
+  detailed_placement
+}
 check_placement -verbose
 
 run_hook place_end

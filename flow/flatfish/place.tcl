@@ -28,3 +28,43 @@ foreach inst [$block getInsts] {
   }
 }
 puts "flatfish: $members LLR port cells held in the east channel"
+
+# the demod channel holds no logic
+# its soft blockages keep the global placer's cells out only where it finds
+# room elsewhere, and a register beside the demod's west pins can stay in the
+# channel, or be moved there by the detailed placement. After the global
+# placement and again after the last detailed placement, every cell there but
+# the repeaters moves to the nearest row of the band at the same x, and a
+# detailed placement legalizes it
+proc clear_channels {} {
+  set block [ord::get_db_block]
+  set lower [[$block findInst u_slice3] getBBox]
+  set upper [[$block findInst u_slice1] getBBox]
+  set demod [[$block findInst u_demod] getBBox]
+  set channel_lx [$upper xMax]
+  set channel_ux [$demod xMin]
+  set band_ly [$lower yMax]
+  set band_uy [$upper yMin]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [regexp {^(BUF|INV|HB|CKINV|TAP|FILL|DECAP)} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$cx < $channel_lx || $cx > $channel_ux || ($cy >= $band_ly && $cy <= $band_uy)} {
+      continue
+    }
+    if {$cy > $band_uy} {
+      set y [expr {$band_uy - [$master getHeight]}]
+    } else {
+      set y $band_ly
+    }
+    $inst setLocation [$box xMin] $y
+    incr moved
+    puts "flatfish: [$inst getName] moved from the demod channel into the band"
+  }
+  puts "flatfish: $moved cells moved from the demod channel into the band"
+}
