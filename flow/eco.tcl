@@ -547,7 +547,8 @@ puts "eco: $captured input capture registers moved"
 if {$captured > 0} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+# the routed stage may hold hold to a margin of its own
+repair_timing -hold -hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 detailed_placement
 check_placement -verbose
 

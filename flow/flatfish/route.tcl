@@ -13,6 +13,10 @@ set repair_after_hold 0
 
 # the routed top gets one round of setup repair on its extracted parasitics
 set eco_setup_margin 10
+# sign-off read hold on cfg_clk's AXI inputs at FF 5 ps below this stage's
+# own figure, so the last hold repair keeps a wider margin than the stages
+# before it
+set eco_hold_margin 10
 # a clock gate short of setup may have its clock delayed by one buffer, if the
 # registers behind it launch with this much slack
 set eco_skew_buffer BUFx4_ASAP7_75t_R
