@@ -340,5 +340,37 @@ passed on demod (mutants 28 of 30: 8 and 23 survive as argued in
 tb/README.rst, and sign-off proved mutant 10 equivalent) and on flatfish, and
 both proofs of ``make lec-demod`` and ``make lec-flatfish`` ended with exit 0.
 The RTL change was then taken in again (c4114f2) with the stage's change,
-and the flat-timing row left signoff/pending. The figures of the whole
-sign-off runs of that commit are in runs/release.rst.
+and the flat-timing row left signoff/pending.
+
+Two follow-ups (24 December)
+----------------------------
+
+CI at 90e6861 failed the floorplan check of the top: on the new demod's
+views the placer had left one register, u_core_reset.g_port[1].port_reset_q,
+in the demod channel, 9 um above the band::
+
+  FAIL floorplan/flatfish/keepout/channels 0 cells in the middle channel, 1 logic cells and 15 repeaters in the demod channel
+
+The top's placement now moves every cell of the demod channel but the
+repeaters to the nearest band row, after the global placement and after the
+last detailed placement (aedbb7b, runs/top_channels.rst). That one move changed
+the clock tree and the routed stage's choices (scratch run eq-top-7), and
+sign-off then read hold +0.1 ps at FF on axi_awaddr[8] to
+u_axi_slave.write_word[6], where the routed stage had read +5.3 ps. The
+routed stage's last hold repair now keeps 10 ps (6063b76). Sign-off
+(``--only parasitics,slack,clocks``) and the flat-timing checks on the three
+runs:
+
+==========  ===================  ===================  ==========  ======================
+Run         Sign-off setup, SS   Sign-off hold, FF    Port skew   Flat setup / hold
+==========  ===================  ===================  ==========  ======================
+eq-top-6    +5.8 ps              +4.1 ps              16.5 ps     +5.7 / +3.4 ps
+eq-top-7    +9.7 ps              +0.1 ps              23.9 ps     not run
+eq-top-8    +8.0 ps              +10.0 ps             24.0 ps     +1.6 / +8.9 ps
+==========  ===================  ===================  ==========  ======================
+
+The flat figures are the same in both delay models. On eq-top-8 the worst
+flat setup path is u_core_reset.g_port[1].port_reset_q, now in the band, to
+the llr_valid port (+1.6 ps flat), and the demapper's ripple carry follows at
++5.7 ps. The partitions of eq-top-7 and eq-top-8 are those of eq-top-6 byte
+for byte. The whole sign-off runs of 6063b76 are in runs/release.rst.

@@ -3,6 +3,27 @@ Flat timing across the hierarchy
 
 scripts/flat_timing reads the final netlists that sign-off wrote for the top, the slice (one netlist for all four instances) and the demod, links them flat under the top, reads each level's extracted SPEF with read_spef -path for every partition instance, and times the top's SDC in both modes at SS and FF.
 
+Sixth run
+---------
+
+On scratch build eq-top-8 (commit 6063b76, with the demod channel cleared and
+the routed stage's hold margin at 10 ps; runs/equalizer_constant_flops.rst),
+both models give the same figures again:
+
+=====  ======  ======================  ======================
+Mode   Corner  Joint inputs            Each input on its own
+               (setup / hold)          (setup / hold)
+=====  ======  ======================  ======================
+func   SS      +1.6 / +20.4 ps         +1.6 / +20.4 ps
+func   FF      +132.3 / +8.9 ps        +132.3 / +8.9 ps
+shift  SS      +6326.4 / +20.4 ps      +6326.4 / +20.4 ps
+shift  FF      +6620.8 / +8.9 ps       +6620.8 / +8.9 ps
+=====  ======  ======================  ======================
+
+The worst setup path runs from u_core_reset.g_port[1].port_reset_q, which the
+placement now keeps out of the demod channel, to the llr_valid port; the
+demapper's ripple carry follows at +5.7 ps.
+
 Fifth run
 ---------
 

@@ -69,6 +69,26 @@ and on variant B it passes, 20 of 20 items::
   PASS band/size         band 407.160 x 26.184 um, derived from the outline 407.160 x 26.190 um
   PASS utilization/band  top cells of 3451 um2 are 32.4% of the band's 10661 um2, at most 60%
 
+Logic left in the demod channel (24 December)
+---------------------------------------------
+
+Channel 2's soft blockages keep the global placer's cells out only where it
+finds room elsewhere. On the demod with the equalizer's constant bits wired
+(c4114f2), the top's placement left one register,
+u_core_reset.g_port[1].port_reset_q, in the channel 9 um above the band,
+beside the demod's west pins, and CI's floorplan check failed at 90e6861::
+
+  FAIL floorplan/flatfish/keepout/channels 0 cells in the middle channel, 1 logic cells and 15 repeaters in the demod channel ({u_core_reset.g_port\[1\].port_reset_q$_DFF_P_})
+
+After the global placement the register was not yet in the channel; the
+detailed placement put it there. flow/flatfish/place.tcl now has the placement
+move every cell of the channel but the repeaters to the nearest band row at
+the same x, after the global placement and again after the last detailed
+placement, which is then run once more (flow/place.tcl). On scratch build
+eq-top-7 it moved that register, and the check reads::
+
+  PASS keepout/channels       0 cells in the middle channel, 0 logic cells and 15 repeaters in the demod channel
+
 Open
 ----
 
