@@ -43,3 +43,4 @@ flatfish,top-final-11,final,5.4,0.0,9.0,524,0,4082.6,24995,0.111,2026-12-22,a85e
 flatfish,top-final-12,final,7.1,0.0,8.0,553,0,4275.3,27367,0.060,2026-12-23,2ecdf2a
 demod,demod-final-8,final,2.6,0.0,8.5,1,0,10643.5,73321,0.186,2026-12-23,90e6861
 flatfish,top-final-13,final,7.1,0.0,8.7,50,0,4090.0,26029,0.017,2026-12-23,90e6861
+flatfish,top-final-14,final,-3.5,-8.3,10.4,455,0,4547.1,30860,0.067,2026-12-24,6063b76
