@@ -4,38 +4,39 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 ![flatfish, routed](doc/images/flatfish.png)
 
-The picture is the routed top level of run top-final-12. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-7 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
+The picture is the routed top level of run top-final-14. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-8 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
 
-**Status: corr_slice, demod and the ECO revision's slice corr_slice_eco are signed off (SIGNOFF PASS: 28, 28 and 29 checks, with the outline's die_area_um2 goals in; corr_slice_eco also passes `--release`). Neither top is signed off, and only their drop analysis stands in the way. The whole run of flatfish on top-final-12 from commit 7153cb7 (signoff 1.6d, 23 December, made after the partitions' own runs) passed 27 checks, among them both items of levels, and left the drop analysis open under its 'tool:' row; its verdict reads SIGNOFF FAIL only because the two pending rows for levels were still listed at that commit ("nothing fails under the pending row: remove the row"), and they are now removed. The whole run of flatfish_eco from 2eeacc6 passed 29 checks, levels among them, and failed the drop analysis alone, before its 'tool:' row was listed. Both analyses end at 2.06% on VDD and 2.51% on VSS at u_slice0's centre node, where the command draws a partition's whole current, a fault of the command that signoff/pending lists (below).** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The base figures below come from whole sign-off runs of 23 December on the databases built at commit 2ecdf2a (runs slice-final-5, demod-final-7 and top-final-12; runs/signoff.csv), and corr_slice was run again at 90a0e9f with its own slice bench. Later commits change documents, checks, the ECO revision's layout stage, the hand-off target and the GDS merge (no dates since 3e842ab), not the base revision's RTL or layout scripts. `make signoff` from a clean clone at b7493ca (23 December) rebuilt every level and gave SIGNOFF PASS again at corr_slice, demod and corr_slice_eco (27, 27 and 28 checks; lock is not applicable there, as the clone stood outside the project's folder, and passes in the project's checkout), with the recorded figures unchanged; its two tops were still in their drop analysis when these figures were written (runs/release.rst). A rebuild of the same commit gives every level's DEF, netlist and GDS byte for byte (`make check-rebuild`).
+**Status: corr_slice, demod and the ECO revision's slice corr_slice_eco are signed off: `make signoff` from a clean clone at commit 6063b76 (24 December) rebuilt every level and gave SIGNOFF PASS at all three (28, 28 and 29 checks, with lock compared and the outline's die_area_um2 goals in); corr_slice_eco also passed `--release` at 1a52a49. Neither top is signed off, and only their drop analysis stands in the way: in the same run both tops passed every check that had ended when these figures were written (among them slack, clocks, sdc, electrical, equiv, rtl, lvs, drc, gatesim, bench, mutants and coverage), and their drop analysis, which earlier whole runs ended at 2.06% on VDD and 2.51% on VSS at u_slice0's centre node, was still running. That analysis draws a partition's whole current at one node at its centre, a fault of the command that signoff/pending lists (below).** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The base figures below come from the runs that `make signoff` built and judged at 6063b76: slice-final-5 (the slice's layout is unchanged byte for byte since 2ecdf2a), demod-final-8 and top-final-14 (runs/signoff.csv). The top's timing figures come from `signoff run --only parasitics,slack,clocks` on scratch build eq-top-8, whose DEF and GDS equal top-final-14's byte for byte. Since the previous base (demod-final-7, top-final-12) the equalizer wires its constant bits (c4114f2), the top's routed stage handles the estimate link's clock gate and capture registers and keeps a wider hold margin (6e4da5b, 6063b76), and the top's placement keeps logic out of the demod channel (aedbb7b); flat timing now passes in both delay models (runs/equalizer_constant_flops.rst). A rebuild of the same commit gives every level's DEF, netlist and GDS byte for byte (`make check-rebuild`).
 
 ## Targets and results
 
-Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and the specification's uncertainties. "Sign-off" marks a figure of a whole `signoff run`, "flow" one of the flow's own report. A figure that passes an SRAM macro rests on its typical-only timing view with a 10% derate and is an estimate. The RTL has been frozen since commit 36020e8, with one later change: the top's scan chains run through the partitions (ba68d69, called for by the top's equivalence check).
+Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and the specification's uncertainties. "Sign-off" marks a figure of a whole `signoff run`, "flow" one of the flow's own report. A figure that passes an SRAM macro rests on its typical-only timing view with a 10% derate and is an estimate. The RTL has been frozen since commit 36020e8, with two later changes: the top's scan chains run through the partitions (ba68d69, called for by the top's equivalence check), and the equalizer wires the bits that its carry-save tree leaves constant instead of registering them (c4114f2, called for by flat timing; runs/equalizer_constant_flops.rst).
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | SIGNOFF FAIL from 7153cb7: 27 checks passed, ir open (tool fault), levels' two items passed but its two pending rows were stale (now removed) |
-| core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +12.4 ps (sign-off, demod-final-7) | +6.7 ps (sign-off, top-final-12) |
-| hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +12.6 ps (sign-off) | +7.9 ps (sign-off) |
-| Placed setup, SS | -34 ps or better | +20.3 ps (placement) | +17.3 ps (placement) | +1.2 ps (placement, top-final-12) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (make signoff at 6063b76) | PASS, 28 checks (make signoff at 6063b76) | not signed off: in make signoff at 6063b76 every check that had ended passed, and the drop analysis (open, tool fault) was still running; the whole run of 7153cb7 on top-final-12 had passed 27 checks with ir open |
+| core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +5.8 ps (sign-off, demod-final-8) | +8.0 ps (sign-off, top-final-14); the flow's own report reads -3.5 ps on the same est_ready path (signoff/pending) |
+| hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +12.2 ps (sign-off) | +10.0 ps (sign-off) |
+| Placed setup, SS | -34 ps or better | +20.3 ps (placement) | +16.0 ps (placement) | +6.2 ps (placement) |
 | cfg_clk | 1355.8 ps, synchronous | not used | not used | passes in the sign-off run |
 | Port budgets and port clock skew | sym_ 280, llr_ 300, est_ 340, axi_ 600 ps; 5% of the period | pass | pass | pass in the sign-off run (the ECO stage balances the port registers' clocks) |
 | Carrier loop | at most 10 cycles | | 9 (proportional), 10 (integral), scripts/loop_latency_check | |
-| SLVT share | at most 35% | 12.0% | 18.4% | 6.0% |
+| SLVT share | at most 35% | 12.0% | 18.6% | 6.7% |
 | Outline | 2:1, long side east-west | 187.92 x 112.32 um | 84.67 x 248.40 um | 505.98 x 252.99 um |
-| Die area (goal from the RTL freeze) | 21,210, 21,160 and 128,100 um2 | 21,107 um2 (sign-off) | 21,033 um2 (sign-off) | 128,008 um2 (sign-off) |
-| Starting utilization | 60% slice, 62% demod | 60.3% | 62.4% | band 32.8%, at most 60%, its size set by the outline (plan, Top level) |
-| Channels | at most 12 um, plain | | | 11.98 um; the middle channel holds no cell, the demod channel 16 repeaters and no logic (runs/top_channels.rst) |
+| Die area (goal from the RTL freeze) | 21,210, 21,160 and 128,100 um2 | 21,107 um2 (sign-off) | 21,033 um2 (sign-off) | 128,008 um2 (outline, unchanged) |
+| Starting utilization | 60% slice, 62% demod | 60.3% | 62.1% | band 32.4%, at most 60%, its size set by the outline (plan, Top level) |
+| Channels | at most 12 um, plain | | | 11.98 um; the middle channel holds no cell, the demod channel 15 repeaters and no logic (runs/top_channels.rst) |
 | Routing layers | M1 to M6, top M1 to M7 | M6 | M6 | M7, 0 nets on 2,636 reserved M7 tracks |
-| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.86% (sign-off) | open, fault of the command: 2.06% on VDD and 2.51% on VSS at u_slice0's centre node (sign-off, whole run from 7153cb7); 0.776% at the partitions' pins by scripts/partition_drop.py |
+| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.93% (sign-off) | open, fault of the command: 2.06% on VDD and 2.51% on VSS at u_slice0's centre node (sign-off, whole run from 7153cb7); 0.776% at the partitions' pins by scripts/partition_drop.py |
 | Throughput | at least 1.4 Gbaud | | | 1.475 Gbaud (21,108 symbols in 21,108 cycles) |
-| Placed cells | about 272,000 in all | 47,482 | 72,637 | 27,367, so 289,932 in all |
-| Clock insertion, SS | about 200 ps in a partition | 248 to 262 ps, skew 14 ps | 254 to 271 ps, skew 17 ps | 579 to 609 ps, skew 30 ps (scripts/clock_report, top-final-12) |
-| Scan | full scan, 4 chains a partition, 8 + 1 at the top | 4 chains shift | 4 chains shift | 9 chains shift, 43,907 flops through the partitions (scripts/scan_shift_check) |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (with the slice bench) | 27 of 30, 20 of 20 | 30 of 30, 19 of 20 |
+| Placed cells | about 272,000 in all | 47,482 | 73,321 | 30,860, so 294,109 in all |
+| Clock insertion, SS | about 200 ps in a partition | 248 to 262 ps, skew 14 ps | 231 to 254 ps, skew 23 ps | 538 to 572 ps, skew 34 ps (scripts/clock_report, top-final-14; port skew 24.0 ps in sign-off against 33.9) |
+| Scan | full scan, 4 chains a partition, 8 + 1 at the top | 4 chains shift | 4 chains shift | 9 chains shift, 43,711 flops through the partitions (scripts/scan_shift_check) |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (with the slice bench) | 28 of 30, 20 of 20 (27 of 30 where the proof of mutant 10 runs out of time, tb/README.rst) | 30 of 30, 19 of 20 |
+| Flat timing across the hierarchy | no negative slack, both delay models | | | setup +1.6 ps at SS, hold +8.9 ps at FF, the same in both models (make flat-timing, flat-timing-tables) |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
 
-runs/runs.csv has every run, and the records beside it say what each one decided. DELAY_TAPS is 8, set from the first synthesis (runs/synth_first.rst). The RTL and the hold, slew and ECO buffers have grown since, so the placed total is 5.7% over the planned 272,000.
+runs/runs.csv has every run, and the records beside it say what each one decided. DELAY_TAPS is 8, set from the first synthesis (runs/synth_first.rst). The RTL and the hold, slew and ECO buffers have grown since, so the placed total is 8.1% over the planned 272,000; the top's last hold repair at 10 ps (6063b76) took it from 26,029 cells (top-final-13) to 30,860.
 
 ## The ECO revision
 
@@ -43,9 +44,9 @@ The functional ECO saturates the slice's superframe sums with convergent roundin
 
 | Target | Limit | corr_slice_eco | flatfish_eco |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (whole run at 2eeacc6); `--release` PASS, 30 checks (1a52a49) | SIGNOFF FAIL from 2eeacc6 on ir alone (2.06% on VDD, 2.51% on VSS at u_slice0's centre node, the base top's fault, whose row flatfish_eco:ir:drop/* was added after); 29 checks passed, levels among them; setup +6.7 ps, hold +7.9 ps, 1.475 Gbaud |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (make signoff at 6063b76); `--release` PASS, 30 checks (1a52a49) | not signed off: in make signoff at 6063b76 every check that had ended passed, and the drop analysis (open, the base top's tool fault) was still running; the whole run of 2eeacc6 had failed on ir alone (2.06% on VDD, 2.51% on VSS at u_slice0's centre node); 1.475 Gbaud |
 | Cells added or moved | at most 300 | 147 (128 added, 19 moved; 2 removed, 18 resized), by scripts/eco_cell_count and the goal in sign-off | 0 (the top's DEF is the base's) |
-| core_clk setup, SS / hold, FF | as the base | +10.0 ps / +8.8 ps (sign-off) | +7.1 ps / +8.0 ps (flow, with the second layout's views) |
+| core_clk setup, SS / hold, FF | as the base | +10.0 ps / +8.8 ps (sign-off) | +8.0 ps / +10.0 ps (sign-off, `--only parasitics,slack,clocks` on the build of make signoff at 6063b76; port skew 24.0 ps) |
 | Equivalence with the patched RTL | proved | both proofs pass (`make lec-corr_slice_eco`) | |
 | Scan | new flops on existing chains and clock leaves | 4 chains of 1679, 1679, 1678, 1681 flops shift; both new flops on an existing leaf | |
 | ECO bench | directed overflow, rounding and flag cases | 12 of 12 runs pass, and the ECO cases fail on the base RTL; mutants 30 of 30 and 19 of 20 in the whole run, 30 of 30 and 20 of 20 with the revision's slice bench (`--only bench,mutants` at 1c16455) | |
@@ -58,13 +59,14 @@ Sign-off's drop analysis of the top draws each partition's whole current, from t
 
 ## What is closed and what is open
 
-Closed: the specification and interface of both revisions (doc/), the review table with the changes made during closure (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size, the testbench (twelve runs, 100% line and branch coverage) and a slice bench of its own, synthesis, floorplans with a plain middle channel, power grids, scan chains through the partitions, clock trees, routing with no router violation, the routed ECO stage of the top, equivalence of every level's final netlist with its RTL, the merged GDS, the hand-off views of both revisions (`make handoff`), the ECO revision's RTL, bench and layout stage with 147 cells added or moved, and the sign-off of corr_slice, demod and corr_slice_eco.
+Closed: the specification and interface of both revisions (doc/), the review table with the changes made during closure (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size, the testbench (twelve runs, 100% line and branch coverage) and a slice bench of its own, synthesis, floorplans with a plain middle channel, power grids, scan chains through the partitions, clock trees, routing with no router violation, the routed ECO stage of the top, equivalence of every level's final netlist with its RTL, the merged GDS, the hand-off views of both revisions (`make handoff`), the ECO revision's RTL, bench and layout stage with 147 cells added or moved, flat timing of the whole hierarchy in both delay models, and the sign-off of corr_slice, demod and corr_slice_eco.
 
 Open, each with its figure and cause in signoff/pending:
 
 - flatfish and flatfish_eco: not signed off, because sign-off's drop analysis draws each partition's current at one node at its centre (flatfish:ir:drop/* and flatfish_eco:ir:drop/* in signoff/pending, a fault of the command). scripts/partition_drop.py stands in, at 0.776%. Release 1.0 is therefore not made (runs/release.rst).
-- Flat timing in the place-and-route timer's joint-input model: -14.6 ps at SS inside the demod's equalizer. The cause is 180 equalizer flops with a constant D, which that model takes as one signal at several adder inputs. Wiring those bits as constants fixed the path (+35.6 ps in both models), but the top built on that demod missed the estimate link's input by 5.2 ps at sign-off, and the change was taken back. Threshold swaps in place mend setup in that model but break its FF hold on the same chain, and the netlist update of the routed demod with the RTL fix moves the demod's port views by up to 39 ps, so the fix must come with a top timed again on the new demod (runs/equalizer_constant_flops.rst). With each input timed alone, as the Liberty tables and sign-off time them, flat timing passes (`make flat-timing-tables`).
-- The demod channel holds 16 repeaters of the nets that pass the demod to channel 3 (runs/top_channels.rst).
+- The top's own final report reads -3.5 ps on est_ready to u_estimate_report.read_pointer[2], where sign-off reads +8.0 ps on the same layout: each counts the estimate link's input budget from its own reference register (flow/flatfish/setup in signoff/pending, which CI's flow gate judges). The path crosses the plain middle channel from the north edge, and its capture registers can move later only within the port-skew bound (runs/equalizer_constant_flops.rst).
+- The demod channel holds 15 repeaters of the nets that pass the demod to channel 3, and no logic (runs/top_channels.rst).
+- The top's last hold repair keeps 10 ps, which took its cell count from 26,029 to 30,860 and the placed total to 8.1% over the planned 272,000 (runs/equalizer_constant_flops.rst); a repair aimed at the AXI inputs alone was not tried.
 - Mutant survivors: demod 23 and flatfish 108 differ from the design only under inputs that the specification leaves undefined, and are argued, not killed, in tb/README.rst.
 - `make signoff` has not been timed to its end: from a clean clone at b7493ca its rebuild and the three partitions' runs (all SIGNOFF PASS) took 1,507 s, and the two tops' runs were still in their drop analysis after 18,600 s, so the target takes more than 5.6 hours, against the six that a session allows (runs/release.rst).
 
