@@ -30,18 +30,18 @@ corr_slice_eco,timed_endpoints,28484
 corr_slice_eco,wire_length_um,289693
 demod,bench_cycles,21108
 demod,bench_symbols,21108
-demod,cell_area_um2,10622.6
+demod,cell_area_um2,10643.5
 demod,core_area_um2,20317.8
 demod,die_area_um2,21032.5
 demod,excepted_endpoints,0
 demod,exceptions,2
-demod,hold_slack_ns,0.012613
+demod,hold_slack_ns,0.01215
 demod,period_ns,0.6779
-demod,power_mw,64.6897
-demod,setup_slack_ns,0.01239
-demod,synth_cells,63087
-demod,timed_endpoints,44850
-demod,wire_length_um,367953
+demod,power_mw,64.5214
+demod,setup_slack_ns,0.005797
+demod,synth_cells,63068
+demod,timed_endpoints,44422
+demod,wire_length_um,359242
 flatfish,bench_cycles,21108
 flatfish,bench_symbols,21108
 flatfish,cell_area_um2,4275.32
