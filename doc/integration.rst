@@ -277,8 +277,8 @@ The specification's static drop of 2.5% a rail at 0.63 V is shared between the l
      - slice-final-5
    * - demod, fed at its M6 pins
      - 1.0%
-     - 0.86%
-     - demod-final-7
+     - 0.93%
+     - demod-final-8
    * - flatfish, at its cells
      - 1.5%
      - 0.45% VSS, 0.44% VDD
