@@ -286,7 +286,7 @@ The specification's static drop of 2.5% a rail at 0.63 V is shared between the l
    * - flatfish, at the partitions' pins
      - 1.5%
      - 0.776% VSS
-     - scripts/partition_drop.py on top-final-11
+     - scripts/partition_drop.py on top-final-14 (also top-final-11)
 
 Hand-off views
 --------------
