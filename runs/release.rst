@@ -92,3 +92,46 @@ reads ``check-rebuild: FAIL demod/final.gds differs or is missing`` and
 scripts/gds_compare.py names the first differing record (record 5). The
 sign-off runs in the table above judged GDS written before that commit,
 with dates; the runs of ``make signoff`` judge the GDS written without them.
+
+``make signoff`` on 23 and 24 December
+--------------------------------------
+
+Three more runs of ``make signoff`` started from clean clones into empty
+build folders on the same 15-core machine, with the default thread counts
+and ``--record``. The clones stood beside the project's checkout, so lock was
+compared at every level. Other work ran beside them (scratch builds, sign-off
+runs with ``--only`` and CI), so their times are upper bounds for an idle
+machine.
+
+=======  ========  ================  ==================  =======================================
+Commit   Started   Rebuild ended     Partitions ended    Tops
+=======  ========  ================  ==================  =======================================
+450f37c  21:31:24  21:43:56 (752 s)  21:59:12 (916 s)    see below
+90e6861  22:50:11  22:55:50 (339 s)  23:22:19 (1,589 s)  stopped at 23:58, superseded by 6063b76
+6063b76  23:58:22  00:07:04 (522 s)  00:28:16 (1,272 s)  see below
+=======  ========  ================  ==================  =======================================
+
+At every one of them corr_slice, demod and corr_slice_eco gave SIGNOFF PASS::
+
+  SIGNOFF PASS corr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS corr_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+At 90e6861 and 6063b76 the demod is the one with the equalizer's constant bits
+wired (demod-final-8: setup +5.8 ps, hold +12.2 ps, 0.93% of drop, mutants 28
+of 30); the slice is the same byte for byte at all three commits.
+
+The run at 90e6861 was stopped when CI showed a register of the top in the
+demod channel on that commit; its tops were in their drop analysis and gave
+no verdict. At 6063b76 both tops passed every check that had ended by 01:02,
+about 34 minutes after they started: placement, size, structure, frozen,
+design, electrical, parasitics, slack, corners, equiv, grid, crossings,
+exceptions, constrained, clocks, sdc, macros, routing, bench, gatesim, power,
+coverage, lvs, mutants, rtl and drc. Their drop analysis then ran on alone,
+one core each.
+
+``signoff run --release`` was not run on the tops: the command refuses to
+combine it with ``--only`` (``SIGNOFF ERROR: a release runs every check:
+drop --only``), a whole run of a top lasts over four hours, and its drop item
+is open under a fault of the command, so the release bars, where nothing may
+be open, fail on both tops by definition.
