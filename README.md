@@ -68,7 +68,7 @@ Open, each with its figure and cause in signoff/pending:
 - The demod channel holds 15 repeaters of the nets that pass the demod to channel 3, and no logic (runs/top_channels.rst).
 - The top's last hold repair keeps 10 ps, which took its cell count from 26,029 to 30,860 and the placed total to 8.1% over the planned 272,000 (runs/equalizer_constant_flops.rst); a repair aimed at the AXI inputs alone was not tried.
 - Mutant survivors: demod 23 and flatfish 108 differ from the design only under inputs that the specification leaves undefined, and are argued, not killed, in tb/README.rst.
-- `make signoff` has not been timed to its end: from a clean clone at b7493ca its rebuild and the three partitions' runs (all SIGNOFF PASS) took 1,507 s, and the two tops' runs were still in their drop analysis after 18,600 s, so the target takes more than 5.6 hours, against the six that a session allows (runs/release.rst).
+- `make signoff` has not been timed to its end. From clean clones (runs/release.rst) the rebuild of every level takes 339 to 752 s and the three partitions' runs 916 to 1,589 s, depending on what else runs; at 6063b76 the tops then passed every check but the drop analysis within 34 minutes, and the drop analysis alone has taken 15,716 to 16,285 s in earlier whole runs, so the target needs about five and a half hours, nearly all of it two cores in the tops' drop analysis (runs/top_drop_time.rst). The runs at 450f37c and 6063b76 were still in that analysis when these figures were written.
 
 ## Building
 
@@ -76,10 +76,10 @@ The flow needs the tools in tools/README.rst (which also says which tool runs ea
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at commit 297a35c, with `env -i` (no HOME but a PATH) and THREADS=3, `.ci/run` passed in 801 s on a newly set up 15-core machine, with the two tops' whole sign-off runs (each in its single-threaded drop analysis) beside it (753 s at 9fae47c) |
+| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at commit 6063b76, with `env -i` (no HOME but a PATH) and THREADS=3, `.ci/run` took 913 s on the 15-core machine beside other runs, and its flow gate failed only on the top's own setup figure, which 9612be1 lists in signoff/pending (the gate then reads `FLOW GATE PASS: 0 unlisted misses` on that build); 801 s and a pass at 297a35c |
 | `make final-LEVEL` | synthesis to merged GDS of corr_slice, demod or flatfish |
 | `make views-LEVEL` | a partition's abstract LEF and Liberty at SS, TT and FF |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` with `--record` on the three partitions side by side and on the two tops together, then the project's own checks and the ECO's cell count. From a clean clone at b7493ca on 23 December the rebuild took 377 s and the three partitions' runs 1,130 s (all three SIGNOFF PASS); the tops' runs were still in their drop analysis after 18,600 s when these figures were written, so the target's whole wall time is not measured, only that it exceeds 5.6 hours (runs/release.rst) |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` with `--record` on the three partitions side by side and on the two tops together, then the project's own checks and the ECO's cell count. From a clean clone at 6063b76 on 24 December the rebuild took 522 s and the three partitions' runs 1,272 s (all three SIGNOFF PASS); the tops passed every check but the drop analysis in 34 minutes more, and that analysis was still running when these figures were written (runs/release.rst). `make checks` on that build passes every check |
 | `make checks` | four-state simulation, loop latency, reset gate, scan shift, clock report, flat timing in both delay models (`flat-timing`, `flat-timing-tables`), the partitions' drop at the top (`check-partition-drop`) and the macro pin check, each with its bad-input case where it has one (scripts/); `make check-rebuild REBUILD=FOLDER` compares a second build of the same commit with this one (DEF, netlist and GDS of every level byte for byte; the GDS merge writes no dates since 3e842ab) |
 | `make eco-src eco-bench` | the ECO revision's sources (eco/slice_saturation.patch applied to a copy in build/eco_src) and its testbench; `eco-bench-base-rtl` shows the ECO cases failing on the base RTL |
 | `make final-corr_slice_eco`, `final-flatfish_eco` | the ECO revision's slice, laid out on the base's routed database (flow/corr_slice_eco/), and the base top merged with it; `make check-eco-cell-count` counts the cells added or moved (at most 300) |
