@@ -73,3 +73,21 @@ The whole runs of flatfish (from 7153cb7, ``-j 6``) and flatfish_eco (from
 15,716 s and 16,285 s in the drop analysis, and the runs took 4 h 22 min and
 4 h 31 min in all. Both ended at 2.06% on VDD and 2.51% on VSS at u_slice0's
 centre node (signoff/pending).
+
+Runs of 23 and 24 December
+--------------------------
+
+In ``make signoff`` from a clean clone of 450f37c the tops' drop analysis
+wrote its solver files at 22:05 (VDD), 00:44 (VDD) and 01:21 (VSS), and
+was still running at 02:45, 4 h 48 min after it started, beside other
+runs on the machine. In the run from 6063b76 (top-final-14) the first VDD
+pass came at 02:29, two hours after the tops started, and read 2.06% again,
+the same node figure as before::
+
+  Net              : VDD
+  Worstcase IR drop: 1.30e-02 V
+  Percentage drop  : 2.06 %
+  Number of resistors: 1129975
+
+The time between the solver's passes, not the passes themselves (each under a
+minute), sets the length, as the table above says.
