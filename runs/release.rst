@@ -121,6 +121,24 @@ At 90e6861 and 6063b76 the demod is the one with the equalizer's constant bits
 wired (demod-final-8: setup +5.8 ps, hold +12.2 ps, 0.93% of drop, mutants 28
 of 30); the slice is the same byte for byte at all three commits.
 
+The run at 450f37c (the base before the equalizer fix) ended at 03:29:03,
+after 21,459 s (5 h 57 min 39 s of wall time by ``/usr/bin/time``, at most
+8.4 GB resident in one process), the first ``make signoff`` timed to its end.
+Both tops ended open on the drop analysis alone, whose analysis took 19,306
+and 19,660 s beside the other runs of the night::
+
+  OPEN  ir           0 of 2 items passed, 19306 s
+          fail drop/VDD: 2.0592 % (at most 1.5), 13 mV at u_slice0 (102.408, 195.548) [open: tool: ...]
+          fail drop/VSS: 2.5092 % (at most 1.5), 15.8 mV at u_slice0 (102.408, 195.164) [open: tool: ...]
+  SIGNOFF OPEN flatfish (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF OPEN flatfish_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Its ``--record`` left runs/signoff.csv unchanged. The project's own checks
+after it passed but for flat timing in the joint-input model (``flat_timing:
+FAIL negative slack: setup func SS -14.6 ps``), the miss of that commit's
+design that c4114f2 mends, so the target ended with status 2; the ECO cell
+count read 147 cells added or moved at the slice and 0 at the top.
+
 The run at 90e6861 was stopped when CI showed a register of the top in the
 demod channel on that commit; its tops were in their drop analysis and gave
 no verdict. At 6063b76 both tops passed every check that had ended by 01:02,

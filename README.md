@@ -68,7 +68,7 @@ Open, each with its figure and cause in signoff/pending:
 - The demod channel holds 15 repeaters of the nets that pass the demod to channel 3, and no logic (runs/top_channels.rst).
 - The top's last hold repair keeps 10 ps, which took its cell count from 26,029 to 30,860 and the placed total to 8.1% over the planned 272,000 (runs/equalizer_constant_flops.rst); a repair aimed at the AXI inputs alone was not tried.
 - Mutant survivors: demod 23 and flatfish 108 differ from the design only under inputs that the specification leaves undefined, and are argued, not killed, in tb/README.rst.
-- `make signoff` has not been timed to its end. From clean clones (runs/release.rst) the rebuild of every level takes 339 to 752 s and the three partitions' runs 916 to 1,589 s, depending on what else runs; at 6063b76 the tops then passed every check but the drop analysis within 34 minutes, and the drop analysis alone has taken 15,716 to 16,285 s in earlier whole runs, so the target needs about five and a half hours, nearly all of it two cores in the tops' drop analysis (runs/top_drop_time.rst). The runs at 450f37c and 6063b76 were still in that analysis when these figures were written.
+- `make signoff` takes about six hours, nearly all of it two cores in the tops' drop analysis: from a clean clone at 450f37c (the base before the equalizer fix) it ran 21,459 s (5 h 57 min) to its end on a machine busy with other runs, the tops ending SIGNOFF OPEN on the drop analysis alone and the own checks failing only on that commit's flat-timing miss; the run at 6063b76 was still in the tops' drop analysis when these figures were written (runs/release.rst, runs/top_drop_time.rst).
 
 ## Building
 
