@@ -49,7 +49,7 @@ Every received symbol gives a sign pair sI = +1 if sym_i >= 0 else -1, and sQ li
   CQ = sum_k (sQ_k * eI_k - sI_k * eQ_k)
   metric = |CI| + |CQ|
 
-While unlocked, the first symbol whose metric reaches SYNC_THRESHOLD is taken as SOSF symbol 269. Sync is then locked and the frame timer counts from there. While locked, the metric is checked only at SOSF symbol 269 of each superframe. A check below the threshold counts a miss, and a check that passes clears the count. When the count reaches SYNC_MISS_LIMIT, sync unlocks, sets STICKY.LOCK_LOST and searches again from the next symbol. Positions before the 270th symbol after reset, or after an unlocked COMMIT that changes REF_SEED, are not searched. A change of REF_SEED applied while locked does not restart that count.
+While unlocked, the first symbol whose metric reaches SYNC_THRESHOLD is taken as SOSF symbol 269. Sync is then locked and the frame timer counts from there. While locked, the metric is checked only at SOSF symbol 269 of each superframe. A check below the threshold counts a miss, and a check that passes clears the count. When the count reaches SYNC_MISS_LIMIT, sync unlocks, sets STICKY.LOCK_LOST and searches again from the next symbol. Positions before the 270th symbol after reset, or after an unlocked COMMIT that changes REF_SEED, are not searched. A change of REF_SEED applied while locked does not restart that count. A pending COMMIT that is loaded when sync unlocks counts as an unlocked COMMIT, so a change of REF_SEED restarts the 270-symbol count.
 
 The coefficients c_k depend on REF_SEED. They are recomputed after every shadow load that changes REF_SEED, two per cycle, and a change while locked is computed ahead from the pending value so that the check of the next superframe uses the new seed.
 
@@ -67,7 +67,7 @@ pilot symbol                 1         reference rotation
 data symbol                  0         payload rotation
 ===========================  ========  ==========================================
 
-sym_sof is set on header symbol 0. SUPERFRAMES counts every superframe start while locked, including a superframe that then loses lock at its own check, so the first forwarded superframe has the count 1. A core reset clears it and a loss of lock does not.
+sym_sof is set on header symbol 0. A superframe starts when the last symbol of the one before it has passed the frame timer. SUPERFRAMES counts each start at that point while locked, including a superframe that then loses lock at its own check, so the first forwarded superframe has the count 1. A core reset clears it and a loss of lock does not. A COMMIT that reaches the core after a superframe start waits for the following start, even while sym_valid pauses before the new header.
 
 Pilot broadcast
 ---------------
@@ -138,7 +138,7 @@ sum words                slice 0 words 0 to 16 * DT - 1, then slices 1, 2 and 3
 trailer, with est_last   63:48 0xF1A8, 47:32 superframe count, 31:16 sum words sent, 8 cut, 3:0 est_spare of slices 3 to 0
 =======================  =====================================================================
 
-The sum words and trailer bits 3:0 depend on the revision:
+Bits not listed are zero. The sum words and trailer bits 3:0 depend on the revision:
 
 ========  =====================================  ==========================================
 Revision  Sum words                              Trailer bits 3:0
