@@ -116,9 +116,6 @@ The reasons for the bounds that COMMIT checks are these.
    * - DATA_LEN (D)
      - 17 x DELAY_TAPS + 8 to 1984 (144 to 1984 at 8 taps)
      - The tail of DELAY_TAPS - 1 symbols and the 16 x DELAY_TAPS dump cycles must both end before the first chip of the next field. That leaves nine cycles for the latency of the slice's pipeline, which the slice RTL must keep within. The upper bound keeps a pilot period (64 + D) within the 2,048 entries of the symbol buffer, which is sized for one period.
-   * - superframe length L
-     - 2,112 symbols or more
-     - The specification's bound, equal to one full symbol buffer and one pilot field. The specification gives no reason for it.
    * - SYNC_MISS_LIMIT
      - 1 to 15
      - A limit of 0 would be reached before the first check, so sync could not stay locked. The upper bound is the width of the 4-bit field.
