@@ -31,7 +31,7 @@ sym_i[11:0]   in     in-phase sample, signed
 sym_q[11:0]   in     quadrature sample, signed
 ============  =====  =======================================================
 
-There is no ready signal. Symbols that arrive while the core is in reset are dropped.
+There is no ready signal. Symbols that arrive while the core is in reset are dropped. After a core reset, the first symbol taken is the one sampled at the fifth rising edge of core_clk after core_rst_n rises.
 
 LLR output (east edge, core_clk)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -107,9 +107,9 @@ scan_out[8:0]  out    chain outputs, held at 0 in functional mode
 Reset behaviour
 ^^^^^^^^^^^^^^^
 
-A core reset alone clears every core_clk register that holds control state. Sync drops lock, the frame timer stops, the slices clear their accumulator control, the demod empties its symbol buffer and clears its carrier loop, the report is abandoned and the credit count returns to 64. The configuration registers keep their values, and when the core leaves reset its shadow copies are loaded from them, so the design can lock again without a new COMMIT. The status registers read their reset values while the core is in reset. est_valid and llr_valid are low from the cycle the core reset reaches the logic until one cycle after it leaves.
+A core reset alone clears every core_clk register that holds control state. Sync drops lock, the frame timer stops, the slices clear their accumulator control, the demod empties its symbol buffer and clears its carrier loop, the report is abandoned and the credit count returns to 64. The configuration registers keep their values. A COMMIT written while the core is in reset is dropped. The end of the reset loads the shadow copies from the registers as they then stand, so the design can lock again without a new COMMIT. The status registers read their reset values while the core is in reset. est_valid and llr_valid are low from the cycle the core reset reaches the logic until one cycle after it leaves.
 
-A cfg reset alone returns every configuration register to its default and the AXI slave to idle, and cancels a COMMIT that is still pending. The core keeps running with the shadow copies it holds. axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low while the cfg logic is in reset.
+A cfg reset alone returns every configuration register to its default and the AXI slave to idle, and cancels a COMMIT that is still pending. STICKY belongs to the core. A core reset clears it, and a cfg reset keeps it. A cfg reset also keeps HIST_DONE, HIST_DATA_I and HIST_DATA_Q, and a history read in progress completes. The core keeps running with the shadow copies it holds. axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low while the cfg logic is in reset.
 
 Every handshake output is gated by a registered enable of its own clock domain that falls one cycle before the logic behind it enters reset and rises one cycle after the logic leaves it. The outputs therefore change only on their own clock edge, and no port accepts a transfer while the logic behind it is in reset.
 
@@ -151,7 +151,7 @@ A sticky bit is set by the core and cleared by writing 1 to it. If the core sets
 COMMIT
 ^^^^^^
 
-Writing CONTROL with bit 0 set requests a COMMIT. The core checks the format in HEADER_LEN, PERIODS, DATA_LEN, SYNC_MISS_LIMIT, MODCOD and LOOP against the legal ranges above and the format rule of the specification (Superframe format). An illegal format sets STICKY.FORMAT_ERROR and loads nothing. A legal one is loaded into the shadows at once while sync is unlocked. While sync is locked, STATUS.COMMIT_PENDING is set and the shadows are loaded at the next superframe start, where the pending bit clears. A COMMIT still pending when sync unlocks is loaded at that moment. A COMMIT that reaches the core in the cycle of a superframe start is applied at that start. A second COMMIT while one is pending replaces it. The end of a core reset loads every shadow from the configuration registers without a format check, so firmware must keep them legal. An illegal format loaded that way has no defined result.
+Writing CONTROL with bit 0 set requests a COMMIT. The core checks the format in HEADER_LEN, PERIODS, DATA_LEN, SYNC_MISS_LIMIT, MODCOD and LOOP against the legal ranges above and the format rule of the specification (Superframe format). An illegal format sets STICKY.FORMAT_ERROR, loads nothing and leaves a pending COMMIT in place. A legal one is loaded into the shadows at once while sync is unlocked. While sync is locked, STATUS.COMMIT_PENDING is set and the shadows are loaded at the next superframe start, where the pending bit clears. A pending COMMIT loads the values that it checked. Registers written after it take effect only with a later COMMIT. A COMMIT still pending when sync unlocks is loaded at that moment. A COMMIT that reaches the core in the cycle of a superframe start is applied at that start. A second COMMIT while one is pending replaces it. The load at the end of a core reset (Reset behaviour) makes no format check, so firmware must keep the registers legal. An illegal format loaded that way has no defined result.
 
 The new settings apply from the first symbol of the superframe at which they are loaded. That symbol carries a marker (sym_sof) to the demod, whose stages change over as the marker passes them, so every symbol is processed with the settings under which it arrived.
 
