@@ -48,7 +48,7 @@ llr_credit      in     one credit returned in this cycle
 
 LLR k is the soft value of label bit bps-1-k of the symbol (bps bits per symbol), so the first LLR is the most significant label bit. A positive LLR favours a 0. Unused LLR fields are zero.
 
-The design holds a credit count that starts at 64 (LLR_CREDITS) when the core leaves reset. A data symbol is taken from the symbol buffer only while the count is above zero, and taking it uses one credit, so llr_valid never runs ahead of the credits. Each cycle with llr_credit high returns one credit. A credit returned in the cycle in which a data symbol takes one leaves the count unchanged. A credit that would raise the count above 64 is ignored and sets STICKY.CREDIT_ERROR. The decoder resets its own credit state with core_rst_n.
+The design holds a credit count that starts at 64 (LLR_CREDITS) when the core leaves reset. A data symbol is taken from the symbol buffer only while the count is above zero, and taking it uses one credit, so llr_valid never runs ahead of the credits. Each cycle with llr_credit high returns one credit. A credit returned in the cycle in which a data symbol takes one leaves the count unchanged. A credit that would raise the count above 64 is ignored and sets STICKY.CREDIT_ERROR. A credit sampled at edge X lets a waiting word's llr_valid be high at edge X + 13 at the earliest. The decoder resets its own credit state with core_rst_n.
 
 Estimate link (north edge, core_clk)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -89,7 +89,7 @@ axi_rdata[31:0]     out    read data
 axi_rresp[1:0]      out    OKAY (0) or SLVERR (2)
 ==================  =====  =================================================
 
-The slave accepts a write when both axi_awvalid and axi_wvalid are high, raising axi_awready and axi_wready together for one cycle, and then holds axi_bvalid until axi_bready. A read is accepted with axi_arready for one cycle, and axi_rvalid follows in the next cycle and is held until axi_rready. One write and one read may be in progress at a time. A new write is not accepted while axi_bvalid is high, nor a new read while axi_rvalid is high.
+The slave accepts a write when both axi_awvalid and axi_wvalid are high. axi_awready and axi_wready rise in the cycle after both valids are high, when no write response is outstanding, and stay high together for one cycle. axi_bvalid rises in the cycle after the write is accepted and is held until axi_bready. axi_arready rises in the cycle after axi_arvalid, when no read data is outstanding, and stays high for one cycle. axi_rvalid follows in the next cycle and is held until axi_rready. One write and one read may be in progress at a time.
 
 Where a read and a write of the same register are accepted in the same cycle, the read returns the value from before the write. An address outside the register map returns SLVERR, reads as zero and is not written. A write to a read-only register returns OKAY and changes nothing. Byte lanes with axi_wstrb low are not written. A W1C bit whose lane is disabled is not cleared, and a CONTROL write requests a COMMIT only with lane 0 enabled.
 
@@ -148,10 +148,12 @@ Writing HIST_ADDR clears HIST_DONE. The core reads the addressed history word fr
 
 A sticky bit is set by the core and cleared by writing 1 to it. If the core sets a bit in the cycle in which the write clears it, the bit stays set.
 
+A read returns the status registers as they stand at the cfg_clk edge that accepts it. A read accepted 150 or more core_clk cycles after the edge at which the symbol input samples a symbol shows every change that the symbol causes in LOCKED, COMMIT_PENDING, NEWEST_SLOT, SUPERFRAMES, FREQ and STICKY (at DELAY_TAPS = 8). Reads are accepted only at cfg_clk edges, so the first read that shows a change can come one cycle later, 151 cycles after the symbol. NEWEST_SLOT and STICKY.REPORT_SKIPPED take longest, counted from the last tail symbol of a field, because they wait for its dump. The demod's stages advance only as symbols arrive, so a pause in the forwarded symbols delays a change of FREQ or STICKY.BUFFER_OVERFLOW by its length.
+
 COMMIT
 ^^^^^^
 
-Writing CONTROL with bit 0 set requests a COMMIT. The core checks the format in HEADER_LEN, PERIODS, DATA_LEN, SYNC_MISS_LIMIT, MODCOD and LOOP against the legal ranges above and the format rule of the specification (Superframe format). An illegal format sets STICKY.FORMAT_ERROR, loads nothing and leaves a pending COMMIT in place. A legal one is loaded into the shadows at once while sync is unlocked. While sync is locked, STATUS.COMMIT_PENDING is set and the shadows are loaded at the next superframe start, where the pending bit clears. A pending COMMIT loads the values that it checked. Registers written after it take effect only with a later COMMIT. A COMMIT still pending when sync unlocks is loaded at that moment. A COMMIT that reaches the core in the cycle of a superframe start is applied at that start. A second COMMIT while one is pending replaces it. The load at the end of a core reset (Reset behaviour) makes no format check, so firmware must keep the registers legal. An illegal format loaded that way has no defined result.
+Writing CONTROL with bit 0 set requests a COMMIT, which reaches the core in the core_clk cycle after the cfg_clk edge at which its write is accepted. The core checks the format in HEADER_LEN, PERIODS, DATA_LEN, SYNC_MISS_LIMIT, MODCOD and LOOP against the legal ranges above and the format rule of the specification (Superframe format). An illegal format sets STICKY.FORMAT_ERROR, loads nothing and leaves a pending COMMIT in place. A legal one is loaded into the shadows at once while sync is unlocked. While sync is locked, STATUS.COMMIT_PENDING is set and the shadows are loaded at the next superframe start, where the pending bit clears. A pending COMMIT loads the values that it checked. Registers written after it take effect only with a later COMMIT. A COMMIT still pending when sync unlocks is loaded at that moment. A COMMIT that reaches the core in the cycle of a superframe start is applied at that start. A second COMMIT while one is pending replaces it. The load at the end of a core reset (Reset behaviour) makes no format check, so firmware must keep the registers legal. An illegal format loaded that way has no defined result.
 
 The new settings apply from the first symbol of the superframe at which they are loaded. That symbol carries a marker (sym_sof) to the demod, whose stages change over as the marker passes them, so every symbol is processed with the settings under which it arrived.
 
