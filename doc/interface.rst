@@ -109,6 +109,8 @@ Reset behaviour
 
 A core reset alone clears every core_clk register that holds control state. Sync drops lock, the frame timer stops, the slices clear their accumulator control, the demod empties its symbol buffer and clears its carrier loop, the report is abandoned and the credit count returns to 64. The configuration registers keep their values, and when the core leaves reset its shadow copies are loaded from them, so the design can lock again without a new COMMIT. The status registers read their reset values while the core is in reset. est_valid and llr_valid are low from the cycle the core reset reaches the logic until one cycle after it leaves.
 
+A history read is kept through a core reset. Once the core has left reset, it reads the word that the last HIST_ADDR write names, loads HIST_DATA_I and HIST_DATA_Q and sets HIST_DONE, as after the write itself. This holds whether the write was accepted before or during the reset, and also where its read had ended before the reset, because the reset clears HIST_DONE and the data. A cfg reset that the core sees while the core logic is in reset drops the read. The core sees a cfg reset from one core_clk cycle after the cfg logic enters reset until one cycle after it leaves, and a HIST_ADDR write accepted after that starts a read as usual, also while the core is still in reset.
+
 A cfg reset alone returns every configuration register to its default and the AXI slave to idle, and cancels a COMMIT that is still pending. The core keeps running with the shadow copies it holds. axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low while the cfg logic is in reset.
 
 Every handshake output is gated by a registered enable of its own clock domain that falls one cycle before the logic behind it enters reset and rises one cycle after the logic leaves it. The outputs therefore change only on their own clock edge, and no port accepts a transfer while the logic behind it is in reset.

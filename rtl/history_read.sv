@@ -31,7 +31,7 @@ module history_read (
   end
 
   // a toggle moved by a cfg reset is not a request
-  assign arrived = (hist_toggle ^ hist_seen) & ~cfg_reset & ~reset;
+  assign arrived = (hist_toggle ^ hist_seen) & ~cfg_reset;
 
   // an answer to an address that was written again in the meantime is dropped
   assign accept = returned & ~stale & ~arrived;
@@ -39,7 +39,9 @@ module history_read (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      wanted <= 1'b0;
+      // keep the last read for after the reset, which clears HIST_DONE, unless a cfg reset drops it
+      // the cfg reset also clears wanted at power-up, when the other terms are unknown
+      wanted <= (wanted | in_flight | hist_done | arrived) & ~cfg_reset;
       in_flight <= 1'b0;
       stale <= 1'b0;
       hist_done <= 1'b0;
