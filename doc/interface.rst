@@ -153,7 +153,7 @@ A sticky bit is set by the core and cleared by writing 1 to it. If the core sets
 COMMIT
 ^^^^^^
 
-Writing CONTROL with bit 0 set requests a COMMIT. The core checks the format in HEADER_LEN, PERIODS, DATA_LEN, SYNC_MISS_LIMIT, MODCOD and LOOP against the legal ranges above and the format rule of the specification (Superframe format). An illegal format sets STICKY.FORMAT_ERROR and loads nothing. A legal one is loaded into the shadows at once while sync is unlocked. While sync is locked, STATUS.COMMIT_PENDING is set and the shadows are loaded at the next superframe start, where the pending bit clears. A COMMIT still pending when sync unlocks is loaded at that moment. A COMMIT that reaches the core in the cycle of a superframe start is applied at that start. A second COMMIT while one is pending replaces it. The end of a core reset loads every shadow from the configuration registers without a format check, so firmware must keep them legal. An illegal format loaded that way has no defined result.
+Writing CONTROL with bit 0 set requests a COMMIT. The core checks the format in HEADER_LEN, PERIODS, DATA_LEN, SYNC_MISS_LIMIT, MODCOD and LOOP against the legal ranges above and the format rule of the specification (Superframe format). While sync is locked, HEADER_LEN is also checked with the DATA_LEN of the format in use when the COMMIT reaches the core and, if a COMMIT is pending then, with the DATA_LEN of that COMMIT. An illegal format sets STICKY.FORMAT_ERROR and loads nothing. A legal one is loaded into the shadows at once while sync is unlocked. While sync is locked, STATUS.COMMIT_PENDING is set and the shadows are loaded at the next superframe start, where the pending bit clears. A COMMIT still pending when sync unlocks is loaded at that moment. A COMMIT that reaches the core in the cycle of a superframe start is applied at that start. A second COMMIT while one is pending replaces it. The end of a core reset loads every shadow from the configuration registers without a format check, so firmware must keep them legal. An illegal format loaded that way has no defined result.
 
 The new settings apply from the first symbol of the superframe at which they are loaded. That symbol carries a marker (sym_sof) to the demod, whose stages change over as the marker passes them, so every symbol is processed with the settings under which it arrived.
 

@@ -96,7 +96,7 @@ Every partition input and output is registered within 20 um of its pin, and each
 Superframe format and register ranges
 -------------------------------------
 
-The format and its registers are those of the specification (Superframe format) and the interface description (Registers). The dump of a field takes 16 x DELAY_TAPS cycles and starts after the DELAY_TAPS - 1 tail symbols. The report reads 64 x DELAY_TAPS sums in the window between the last dump of a superframe and the next first pilot field, which is at least D - (17 x DELAY_TAPS + 8) + HEADER_LEN cycles long. The defaults leave 2,492 cycles for 512 reads. Shorter windows are legal, and the report is then cut as the specification describes.
+The format and its registers are those of the specification (Superframe format) and the interface description (Registers). The dump of a field takes 16 x DELAY_TAPS cycles and starts after the DELAY_TAPS - 1 tail symbols. The report reads 64 x DELAY_TAPS sums in the window between the last dump of a superframe and the next first pilot field, which is at least D - (17 x DELAY_TAPS + 8) + HEADER_LEN cycles long, with the D of that superframe and the HEADER_LEN of the next. The defaults leave 2,492 cycles for 512 reads, and the format rule keeps at least 64 x DELAY_TAPS + 32 (544 cycles), also across a change of format.
 
 The reasons for the bounds that COMMIT checks are these.
 

@@ -15,7 +15,7 @@ Superframe format
 
 A superframe is a header of HEADER_LEN symbols followed by PERIODS pilot periods. A pilot period is a 64-symbol pilot field followed by DATA_LEN (D) data symbols. The header starts with the 270-symbol start-of-superframe field (SOSF), and its other symbols are not used by this design. The superframe length is L = HEADER_LEN + PERIODS * (64 + D). The defaults give 720 + 309 * 1980 = 612,540 symbols.
 
-D of at least 17 * DT + 8 lets every field's dump end before the next field starts. HEADER_LEN + D must also be at least 81 * DT + 40 (688 symbols at DT = 8), so that the 64 * DT sums of a superframe can be read between its last dump and the next superframe's first pilot field. COMMIT refuses a format outside these rules with FORMAT_ERROR.
+D of at least 17 * DT + 8 lets every field's dump end before the next field starts. HEADER_LEN + D must also be at least 81 * DT + 40 (688 symbols at DT = 8), so that the 64 * DT sums of a superframe can be read between its last dump and the next superframe's first pilot field. That window takes D from one superframe and HEADER_LEN from the next. While sync is locked, the new HEADER_LEN must therefore also meet the rule with the D of the format in use and with the D of a pending COMMIT, which can be applied before the new one. COMMIT refuses a format outside these rules with FORMAT_ERROR.
 
 Scramblers
 ^^^^^^^^^^

@@ -500,8 +500,15 @@ class Flatfish:
         self.reports = []
         self.events = []
 
+    def window_legal(self, settings):
+        # while locked, the new header also follows a superframe of the D in use or of a pending COMMIT
+        if not self.locked:
+            return True
+        running = [self.active] + ([self.pending] if self.pending is not None else [])
+        return all(settings.header_len + s.data_len >= MIN_REPORT_WINDOW for s in running)
+
     def commit(self, settings):
-        if not settings.format_legal():
+        if not settings.format_legal() or not self.window_legal(settings):
             self.sticky.add(STICKY_FORMAT_ERROR)
             self.events.append((self.index_base + self.received, "format_error"))
             return

@@ -122,6 +122,33 @@ def test_sync_and_report_framing():
         start + FORMAT["header_len"] + model.FIELD_LEN for start in transmission.starts[1:3]]
 
 
+def test_commit_keeps_report_window():
+    running = model.Settings(header_len=544, periods=2, data_len=model.MIN_DATA_LEN)
+    target = running.with_changes(header_len=model.SOSF_LEN, data_len=418)
+    step = running.with_changes(data_len=418)
+    assert running.format_legal() and target.format_legal() and step.format_legal()
+    core = model.Flatfish(running)
+    core.locked = True
+    core.commit(target)
+    assert model.STICKY_FORMAT_ERROR in core.sticky and core.pending is None
+    core.sticky.clear()
+    core.commit(step)
+    assert core.pending == step
+
+    # the pending D counts too, until that COMMIT has been applied
+    core.commit(target)
+    assert model.STICKY_FORMAT_ERROR in core.sticky and core.pending == step
+    core.sticky.clear()
+    core.active, core.pending = step, None
+    core.commit(target)
+    assert not core.sticky and core.pending == target
+
+    # while unlocked the new format is loaded at once
+    core = model.Flatfish(running)
+    core.commit(target)
+    assert not core.sticky and core.active == target
+
+
 def test_single_tap_beam_zero():
     core, _ = simulate(ch.Channel(taps={0: (0.9,)}, phase_deg=30.0, noise=10.0), superframes=3)
     check_single_tap(report_sums(core))

@@ -51,6 +51,8 @@ module config_shadow
 
   localparam int SETTINGS_BITS = 107 + DELAY_TAPS * 24;
   localparam int REF_SEED_LSB = DELAY_TAPS * 24 + 38;
+  localparam int DATA_LEN_LSB = DELAY_TAPS * 24 + 71;
+  localparam int MIN_REPORT_WINDOW = 81 * DELAY_TAPS + 40;
 
   logic [SETTINGS_BITS-1:0] cfg_settings;
   logic [SETTINGS_BITS-1:0] pending_settings;
@@ -82,8 +84,25 @@ module config_shadow
   end
 
   assign commit_arrived = (commit_toggle ^ commit_seen) & ~cfg_reset & ~reset;
-  assign legal_commit = commit_arrived & format_legal;
-  assign format_error = commit_arrived & ~format_legal;
+
+  // report window across a format change
+  // while locked, the new header must leave the window after the D in use and after a pending D, since the
+  // pending COMMIT can be applied just before this one arrives
+  // HEADER_LEN settles cycles ahead of its COMMIT, so its part of the compare is registered
+  logic signed [12:0] least_data_len;
+  logic [10:0]        pending_data_len;
+  logic               window_short;
+
+  always_ff @(posedge clk) begin
+    least_data_len <= 13'(MIN_REPORT_WINDOW) - 13'(cfg_header_len);
+  end
+
+  assign pending_data_len = pending_settings[DATA_LEN_LSB +: 11];
+  assign window_short = locked & (($signed({2'b00, data_len}) < least_data_len)
+                                  | (commit_pending & ($signed({2'b00, pending_data_len}) < least_data_len)));
+
+  assign legal_commit = commit_arrived & format_legal & ~window_short;
+  assign format_error = commit_arrived & ~(format_legal & ~window_short);
 
   // while locked, settings change only at a superframe start
   assign apply = ~locked | superframe_start;

@@ -325,6 +325,18 @@ module flatfish_tb;
     bits_history.push_back(bits_per_symbol(mirror[REG_MODCOD[11:2]][2:0]));
   endfunction
 
+  // DATA_LEN of the format in use and of the pending COMMIT, none while pending_commit is 0
+  int data_len_in_use = int'(reg_reset_value(REG_DATA_LEN));
+  int data_len_pending = 0;
+  int unsigned commit_number = 0;
+  int unsigned pending_commit = 0;
+
+  function automatic void pending_applied(input int unsigned number);
+    if (number != pending_commit) return;
+    data_len_in_use = data_len_pending;
+    pending_commit = 0;
+  endfunction
+
   // symbol input
   int unsigned symbols_accepted = 0;
   int unsigned first_symbol_cycle = 0;
@@ -806,6 +818,8 @@ module flatfish_tb;
     superframe_bits = 0;
     bits_push();
     bits_position = bits_history.size() - 1;
+    data_len_in_use = int'(mirror[REG_DATA_LEN[11:2]][10:0]);
+    pending_commit = 0;
     if (!case_loaded) return;
     if (llr_mem[llr_segment_end] === LLR_SEPARATOR) llr_open_segment(llr_segment_end + 1);
     else fail("core reset with no further segment in llr.hex");
@@ -899,7 +913,8 @@ module flatfish_tb;
   int unsigned commits_cancelled = 0;
 
   task automatic commit_follow_up(input bit locked_before, input logic [31:0] frames_before,
-                                  input bit format_error_before, input bit legal, input int length_limit);
+                                  input bit format_error_before, input bit legal, input int length_limit,
+                                  input int unsigned number);
     logic [31:0] value;
     bit seen;
     int unsigned core_resets = core_reset_count;
@@ -929,6 +944,7 @@ module flatfish_tb;
         logic [31:0] frames;
         read(REG_SUPERFRAMES, frames);
         if (frames == frames_before && value[STATUS_LOCKED]) fail("COMMIT while locked did not set COMMIT_PENDING");
+        pending_applied(number);
       end else begin
         commits_pending++;
         deadline = cfg_tick_cycle + length_limit + 1024;
@@ -944,10 +960,14 @@ module flatfish_tb;
               repeat (16) @(cfg_tick);
             end
             commits_cancelled++;
+            if (number == pending_commit) pending_commit = 0;
             break;
           end
           if (core_reset_count != core_resets) break;
-          if (!value[STATUS_COMMIT_PENDING]) break;
+          if (!value[STATUS_COMMIT_PENDING]) begin
+            pending_applied(number);
+            break;
+          end
           if (cfg_tick_cycle > deadline) begin
             fail("COMMIT_PENDING still set a superframe after the COMMIT");
             break;
@@ -1016,9 +1036,32 @@ module flatfish_tb;
         automatic bit legal = mirror_format_legal();
         automatic int limit = length_before > mirror_length() ? length_before : mirror_length();
         automatic logic [31:0] frames_before = frames;
-        if (legal) bits_push();
+        automatic logic [31:0] header_len = mirror[REG_HEADER_LEN[11:2]];
+        automatic int data_len = int'(mirror[REG_DATA_LEN[11:2]][10:0]);
+        automatic int unsigned number = ++commit_number;
+
+        // a pending COMMIT may be applied before this one arrives, and the core then checks the pending D
+        // alone, so a case whose outcome hangs on that is refused
+        if (legal && locked) begin
+          automatic bit after_pending = pending_commit == 0 || window_legal(header_len, data_len_pending);
+          automatic bit after_in_use = window_legal(header_len, data_len_in_use);
+          if (after_pending && !after_in_use && pending_commit != 0) begin
+            fail($sformatf("regs.hex line %0d: the COMMIT's outcome depends on when the pending COMMIT is applied", i));
+          end
+          legal = after_pending && after_in_use;
+        end
+        if (legal) begin
+          bits_push();
+          if (locked) begin
+            data_len_pending = data_len;
+            pending_commit = number;
+          end else begin
+            data_len_in_use = data_len;
+            pending_commit = 0;
+          end
+        end
         fork
-          commit_follow_up(locked, frames_before, format_error, legal, limit);
+          commit_follow_up(locked, frames_before, format_error, legal, limit, number);
         join_none
       end
     end

@@ -142,6 +142,11 @@ package flatfish_tb_pkg;
     return 1'b1;
   endfunction
 
+  // while locked, the new header must also leave the report window after the D of a running or pending format
+  function automatic bit window_legal(logic [31:0] header_len, int running_data_len);
+    return int'(header_len[11:0]) + running_data_len >= MIN_HEADER_AND_DATA;
+  endfunction
+
   // xorshift32, never seeded with zero
   function automatic logic [31:0] next_random(ref logic [31:0] state);
     logic [31:0] value = state;
