@@ -75,6 +75,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=credits",
+      "+test=format_change",
       "+test=commit_buffer",
       "+test=est_stall",
       "+test=lock",

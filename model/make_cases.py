@@ -739,12 +739,57 @@ def case_history():
     return case, [core]
 
 
+def case_format_change():
+    # both formats give HEADER_LEN + DATA_LEN of 688, the least that the format rule allows
+    settings = base_settings(header_len=model.MIN_REPORT_WINDOW - model.MIN_DATA_LEN, periods=2,
+                             data_len=model.MIN_DATA_LEN, ref_seed=0x2C0DE, payload_seed=0x0BEAD,
+                             modulation=model.QPSK, llr_shift=10)
+    target = settings.with_changes(header_len=model.SOSF_LEN, data_len=model.MIN_REPORT_WINDOW - model.SOSF_LEN)
+    step = settings.with_changes(data_len=target.data_len)
+    link = ch.Channel(taps={0: (1.0,)}, phase_deg=20.0, noise=14.0)
+    case = Case("format_change", settings, 9, link, seed=1212)
+    case.switch(5, step)
+    case.switch(7, target)
+    case.generate()
+
+    # the direct change is refused while locked, because its header after the D in use leaves a window of
+    # 270 cycles, and it is refused wherever it falls in the superframe, so it needs no margin to the starts
+    refused = case.position_cycle(2, 300)
+    case.writes += [(refused, model.REG_HEADER_LEN, target.header_len),
+                    (refused + WRITE_SPACING, model.REG_DATA_LEN, target.data_len),
+                    (refused + 2 * WRITE_SPACING, model.REG_CONTROL, target.control_word(commit=True))]
+    refused += 2 * WRITE_SPACING
+    case.actions.setdefault(case.index_at(refused + COMMIT_LATENCY), []).append(("commit", target))
+    case.expect_sticky(refused + 300, model.STICKY_FORMAT_ERROR)
+
+    # the same change in two steps, each leaving the window at its least
+    first = case.position_cycle(4, 400)
+    case.writes += [(first, model.REG_HEADER_LEN, step.header_len),
+                    (first + WRITE_SPACING, model.REG_CONTROL, step.control_word(commit=True))]
+    case.action_at(first + WRITE_SPACING, ("commit", step))
+    second = case.position_cycle(6, 700)
+    case.writes += [(second, model.REG_HEADER_LEN, target.header_len),
+                    (second + WRITE_SPACING, model.REG_CONTROL, target.control_word(commit=True))]
+    case.action_at(second + WRITE_SPACING, ("commit", target))
+
+    core = case.run_model()
+    errors = [index for index, event, *rest in core.events if event == "format_error"]
+    assert len(errors) == 1, f"format_change: format errors at {errors}"
+    windows = case.report_windows(core)
+    assert min(w for w in windows if w is not None) >= model.REPORT_WORDS, f"format_change: windows {windows}"
+    case.notes.append(f"COMMIT of H {target.header_len} D {target.data_len} at cycle {refused} refused after "
+                      f"D {settings.data_len}, then made through H {step.header_len} D {step.data_len} at cycles "
+                      f"{first + WRITE_SPACING} and {second + WRITE_SPACING}")
+    return case, [core]
+
+
 CASES = {
     "workload": case_workload,
     "multitap": case_multitap,
     "core_reset": case_core_reset,
     "cfg_reset": case_cfg_reset,
     "credits": case_credits,
+    "format_change": case_format_change,
     "commit_buffer": case_commit_buffer,
     "est_stall": case_est_stall,
     "lock": case_lock,
