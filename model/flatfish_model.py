@@ -21,6 +21,8 @@ MIN_REPORT_WINDOW = 81 * DELAY_TAPS + 40
 MIN_DATA_LEN = 17 * DELAY_TAPS + 8
 MAX_DATA_LEN = 1984
 LOOP_DELAY = 8
+# the phase steps reach the frequency measurement three symbols late
+FREQUENCY_DELAY = 3
 
 REPORT_HEADER = 0xF1A7
 REPORT_TRAILER = 0xF1A8
@@ -388,6 +390,9 @@ class Demodulator:
         self.sosf_count = 0
         self.first_pending = False
         self.stat_freq = 0
+        self.steps = deque([0] * FREQUENCY_DELAY)
+        self.span_sum = 0
+        self.span_count = 0
         self.data = []
 
     def push(self, re, im, kind, rotation, marked, settings, index):
@@ -395,7 +400,13 @@ class Demodulator:
             self.settings = settings
             self.sosf_re = self.sosf_im = self.sosf_count = 0
             self.first_pending = True
-            self.stat_freq = self.integrator
+            if self.span_count:
+                quotient = abs(self.span_sum) // self.span_count
+                self.stat_freq = wrap(-quotient if self.span_sum < 0 else quotient, 24)
+            self.span_sum = 0
+            self.span_count = 0
+        self.span_sum += self.steps.popleft()
+        self.span_count += 1
         s = self.settings
 
         # equalizer
@@ -432,6 +443,7 @@ class Demodulator:
         # the shifts of the symbol now in the loop filter apply to the error of eight symbols ago
         old_error, old_correction = self.errors.popleft()
         self.errors.append((error << 7, correction))
+        self.steps.append(wrap(self.integrator + (old_error >> s.kp_shift), 24))
         self.theta = (self.theta + self.integrator + (old_error >> s.kp_shift)
                       + old_correction) & MASK24
         self.integrator = wrap(self.integrator + (old_error >> s.ki_shift), 24)

@@ -76,6 +76,20 @@ def check_ramp(with_ramp, without_ramp, superframes):
         assert cancelled < 0.2, f"superframe {superframe}: coherence {cancelled:.3f} without the ramp"
 
 
+def sampled_frequency_core(settings):
+    # F as a single sample of the loop integrator at the marked symbol
+    class SampledDemodulator(model.Demodulator):
+        def push(self, re, im, kind, rotation, marked, settings, index):
+            integrator = self.integrator
+            super().push(re, im, kind, rotation, marked, settings, index)
+            if marked:
+                self.stat_freq = integrator
+
+    core = model.Flatfish(settings)
+    core.demod = SampledDemodulator()
+    return core
+
+
 def check_decisions(errors, first=1):
     for superframe, (wrong, total) in errors.items():
         if superframe >= first:
@@ -141,9 +155,28 @@ def test_multitap_sums_follow_taps():
 def test_ramp_makes_fields_coherent():
     link = ch.Channel(phase_deg=20.0, noise=10.0)
     link.frequency = 1.0 / (4 * (model.FIELD_LEN + FORMAT["data_len"]))
-    with_ramp, _ = simulate(link, superframes=4, seed=3, ramp_en=True)
-    without_ramp, _ = simulate(link, superframes=4, seed=3, ramp_en=False)
-    check_ramp(with_ramp, without_ramp, superframes=(2, 3))
+    with_ramp, _ = simulate(link, superframes=5, seed=3, ramp_en=True)
+    without_ramp, _ = simulate(link, superframes=5, seed=3, ramp_en=False)
+    # F of count 2 comes from count 1, over which the loop pulls in from a cold start
+    check_ramp(with_ramp, without_ramp, superframes=(3, 4))
+
+
+def test_ramp_needs_measured_frequency():
+    link = ch.Channel(noise=20.0, frequency=3e-5 / (2 * math.pi))
+    settings = model.Settings(header_len=600, periods=64, data_len=1916, sum_shift=7,
+                              ref_seed=FORMAT["ref_seed"], payload_seed=FORMAT["payload_seed"])
+    rng = np.random.default_rng(6)
+    transmission = ch.transmit([settings] * 5, rng, link, pilot_radius=600.0)
+    re, im = ch.propagate(transmission, link, rng)
+    measured = model.run(re, im, settings)
+    sampled = sampled_frequency_core(settings)
+    for n in range(len(re)):
+        sampled.receive(int(re[n]), int(im[n]))
+    superframes = (2, 3, 4)
+    kept = [coherence(field_values(measured, k)) for k in superframes]
+    lost = [coherence(field_values(sampled, k)) for k in superframes]
+    assert min(kept) >= 0.95, f"coherence {kept} with F measured over a superframe"
+    assert min(lost) < 0.95, f"coherence {lost} with F sampled from the integrator"
 
 
 def test_ambiguity_needs_ambig_en():
