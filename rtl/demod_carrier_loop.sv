@@ -138,11 +138,9 @@ module demod_carrier_loop
     if (reset) begin
       loop_kp_shift <= 4'd6;
       loop_ki_shift <= 5'd12;
-      stat_freq <= '0;
     end else begin
       loop_kp_shift <= pending_kp_shift;
       loop_ki_shift <= pending_ki_shift;
-      stat_freq <= next_frequency;
     end
   end
 
@@ -285,6 +283,7 @@ module demod_carrier_loop
   // quarter-turn correction, delayed to meet the error
   logic [1:0]       turns;
   logic [2:0][1:0]  turns_delay;
+  logic [1:0]       applied_turns;
 
   demod_ambiguity u_ambiguity (
     .clk(clk),
@@ -312,13 +311,28 @@ module demod_carrier_loop
   always_ff @(posedge feedback_clk) begin
     if (reset) begin
       turns_delay <= '0;
+      applied_turns <= '0;
       proportional <= '0;
       integral <= '0;
     end else begin
       turns_delay <= {turns_delay[1:0], turns};
+      applied_turns <= turns_delay[2];
       proportional <= proportional_error + {turns_delay[2], 22'd0};
       integral <= error_valid ? 24'(scaled_error >>> ki_shift) : '0;
     end
   end
+
+  // frequency over the span between markers, for stat_freq
+  demod_frequency u_frequency (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .update(advance),
+    .marker(y_marker),
+    .proportional(proportional),
+    .turns(applied_turns),
+    .frequency(frequency),
+    .measured(stat_freq)
+  );
 
 endmodule
