@@ -739,6 +739,23 @@ def case_history():
     return case, [core]
 
 
+def case_ramp():
+    # a small carrier offset on one beam's pilots, over long superframes
+    settings = base_settings(header_len=600, periods=64, data_len=1916, sum_shift=7, ref_seed=0x1ACE5,
+                             payload_seed=0x2D00B, modulation=model.QPSK, llr_shift=10)
+    link = ch.Channel(taps={0: (1.0,)}, frequency=3e-5 / (2 * np.pi), noise=20.0)
+    case = Case("ramp", settings, 3, link, seed=1212, pilot_radius=600.0)
+    case.generate()
+    core = case.run_model()
+    values = [complex(int(r.values[0][0, 0]), int(r.values[1][0, 0])) for r in core.fields if r.superframe == 2]
+    kept = abs(sum(values)) / sum(abs(value) for value in values)
+    assert len(values) == settings.periods and kept >= 0.95, f"ramp: beam 0 keeps {kept:.3f} in count 2"
+    ramps = [model.wrap(event[3], 24) for event in core.events if event[1] == "ramp"]
+    case.notes.append(f"F of counts 1 and 2 is {ramps[0]} and {ramps[1]}, and the 64 fields of beam 0 tap 0 "
+                      f"keep {kept:.3f} of their coherent sum in count 2")
+    return case, [core]
+
+
 CASES = {
     "workload": case_workload,
     "multitap": case_multitap,
@@ -751,6 +768,7 @@ CASES = {
     "wrap": case_wrap,
     "ambiguity": case_ambiguity,
     "history": case_history,
+    "ramp": case_ramp,
 }
 
 

@@ -62,6 +62,15 @@ print('runs=(%s)' % ' '.join(shlex.quote(p) for p in bench['plusargs']))
 EOF
 source "$work/bench.env"
 
+# a name that no entry of bench.plusargs matches is played as +test=NAME, such as the long ramp case
+for pick in "$@"; do
+  listed=0
+  for entry in "${runs[@]}"; do
+    [[ "$entry" == *"test=$pick"* ]] && listed=1
+  done
+  [ $listed -eq 1 ] || runs+=("+test=$pick")
+done
+
 verilator --binary --timing -Wno-fatal -j "$threads" --timescale "$timescale" \
   --top-module "$top" -Mdir "$work/obj" "${options[@]}" "${sources[@]}" > "$work/build.log" 2>&1 || {
   grep -E '%Error' "$work/build.log" | head -20

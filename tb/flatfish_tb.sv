@@ -4,7 +4,7 @@ module flatfish_tb;
 
   import flatfish_tb_pkg::*;
 
-  localparam int SYMBOL_DEPTH = 1 << 18;
+  localparam int SYMBOL_DEPTH = 1 << 19;
   localparam int LLR_DEPTH = 1 << 18;
   localparam int EST_DEPTH = 1 << 15;
   localparam int REGS_DEPTH = 4096;
