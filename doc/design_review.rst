@@ -91,8 +91,8 @@ Second review
    * - S2
      - A residual carrier offset of 2.29 kHz turns the phase once per superframe, so the field estimates cancel in the sums
      - high
-     - The top derotates the broadcast pilots by a phase ramp at the frequency held in the demod's loop integrator, sampled at each superframe's first pilot
-     - multitap (carrier offset, RAMP_EN); model self-check: with the ramp the field estimates add, without it they cancel
+     - The top derotates the broadcast pilots by a phase ramp at the frequency that the demod measures over the previous superframe, sampled at each superframe's first pilot
+     - multitap (carrier offset, RAMP_EN), ramp (3e-5 rad a symbol over 127,320-symbol superframes, outside the listed runs); model self-checks: with the ramp the field estimates add, without it they cancel, and a single sample of the integrator loses them at a small offset
    * - S3
      - Synchronous reset misses registers behind closed clock gates, so the NCO keeps a stale frequency after a reset during a pause
      - medium

@@ -141,8 +141,10 @@ Offset   Name              Access  Reset          Fields
 0x088    HIST_DATA_I       RO      0              field value, in-phase, sign-extended
 0x08C    HIST_DATA_Q       RO      0              field value, quadrature, sign-extended
 0x090    SUPERFRAMES       RO      0              superframes received while locked
-0x094    FREQ              RO      0              carrier loop integrator, sign-extended from 24 bits
+0x094    FREQ              RO      0              measured carrier frequency, sign-extended from 24 bits
 =======  ================  ======  =============  ==============================================
+
+FREQ holds stat_freq, the carrier loop's mean phase step over the superframe before the last marked symbol, in units of 2^-24 turn a symbol (specification, Frequency measurement). A read near a superframe start can return the value of either superframe.
 
 Writing HIST_ADDR clears HIST_DONE. The core reads the addressed history word from the slice once no report is in progress, loads HIST_DATA_I and HIST_DATA_Q and sets HIST_DONE. A write to HIST_ADDR while a history read is still in progress restarts it at the new address. NEWEST_SLOT is the history slot of the last pilot field that all slices have written.
 
@@ -253,7 +255,7 @@ llr_data[35:0]       out    as at the top
 llr_bits[2:0]        out    as at the top
 llr_sof              out    as at the top
 llr_credit           in     as at the top
-stat_freq[23:0]      out    loop integrator, loaded as each marked symbol passes the loop
+stat_freq[23:0]      out    frequency measured over the last span between marked symbols
 stat_overflow        out    one-cycle pulse for each discarded data symbol
 stat_credit_error    out    one-cycle pulse for an ignored credit
 scan_en              in     shift enable

@@ -74,7 +74,7 @@ Pilot broadcast
 
 The top sends pilot chip k = 0 to 63 of each field and the next DT - 1 symbols as k = 64 to 62 + DT, with pilot_rot the chip's reference rotation (0 for k of 64 and above), pilot_first for every field of period 0 and pilot_slot, which counts fields modulo 16 from 0 after a core reset.
 
-With RAMP_EN set, the broadcast symbols are derotated by a phase ramp that removes the carrier frequency from the field estimates. At the first pilot symbol of each superframe the top samples stat_freq into F and sets the ramp phase phi to 0. After every forwarded symbol of that superframe, phi = (phi + F) mod 2^24. A broadcast symbol r is sent as derot(r, phi), with the derotation of the carrier loop. With RAMP_EN clear the symbols are sent as received.
+With RAMP_EN set, the broadcast symbols are derotated by a phase ramp that removes the carrier frequency from the field estimates. At the first pilot symbol of each superframe the top samples stat_freq, the frequency that the carrier loop measured over the previous superframe, into F and sets the ramp phase phi to 0. After every forwarded symbol of that superframe, phi = (phi + F) mod 2^24. A broadcast symbol r is sent as derot(r, phi), with the derotation of the carrier loop. With RAMP_EN clear the symbols are sent as received.
 
 Correlator slice
 ----------------
@@ -191,7 +191,20 @@ Over the SOSF symbols of each superframe the loop sums u. After SOSF symbol 269 
   theta_(n+1) = (theta_n + f_n + (E_(n-8) >>> KP_SHIFT) + C_(n-8)) mod 2^24
   f_(n+1)     = wrap_24(f_n + (E_(n-8) >>> KI_SHIFT))
 
-E and C are zero before the first symbol. KP_SHIFT and KI_SHIFT are those of symbol n, the symbol whose phase the update produces. An error therefore reaches the derotator nine symbols later through the proportional path and ten through the integrator, within the limit of ten cycles. stat_freq takes f_n when the marked symbol n enters the loop.
+E and C are zero before the first symbol. KP_SHIFT and KI_SHIFT are those of symbol n, the symbol whose phase the update produces. An error therefore reaches the derotator nine symbols later through the proportional path and ten through the integrator, within the limit of ten cycles.
+
+Frequency measurement
+^^^^^^^^^^^^^^^^^^^^^
+
+stat_freq is the loop's mean phase step over the span from one marked symbol to the next. The step of symbol n leaves out the quarter turn:
+
+::
+
+  v_n = wrap_24(f_n + (E_(n-8) >>> KP_SHIFT))
+
+v is zero before the first symbol. A sum S and a count N are zero after reset. Every symbol n that enters the loop adds v_(n-3) to S and 1 to N. A marked symbol does so only after it has closed the span: if N is above zero, stat_freq takes the magnitude of S divided by N, rounded down and given the sign of S, and then S and N restart from zero. stat_freq is zero after reset. The new value is in place 26 cycles after the marked symbol enters the loop, long before the first pilot symbol of its superframe reaches the top.
+
+A single sample of f is off by tens of units at the default loop settings, and from KI_SHIFT 16 up the floor of E >>> KI_SHIFT biases it by hundreds. Over a 612,540-symbol superframe such an error turns the ramp by several radians. The mean step over a superframe is off by the loop's phase jitter divided by the span. The quarter turns are left out because the first of them after a cold start corrects the start phase, not the frequency. While the loop pulls in from a cold start its steps fall short of the carrier. At a large offset the superframe after the one in which the loop pulls in therefore gets too small an F, and the ramp is right from the next superframe on.
 
 Symbol buffer
 ^^^^^^^^^^^^^
