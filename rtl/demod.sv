@@ -34,6 +34,7 @@ module demod
   // pin registers and settings
   logic                     reset;
   logic                     advance;
+  logic                     flow;
   logic                     load_taps;
   logic [11:0]              symbol_i;
   logic [11:0]              symbol_q;
@@ -65,6 +66,7 @@ module demod
     .scan_en(scan_en),
     .reset(reset),
     .advance(advance),
+    .flow(flow),
     .load_taps(load_taps),
     .symbol_i(symbol_i),
     .symbol_q(symbol_q),
@@ -92,6 +94,7 @@ module demod
     .reset(reset),
     .scan_en(scan_en),
     .advance(advance),
+    .flow(flow),
     .load_taps(load_taps),
     .taps(taps),
     .in_i(symbol_i),
@@ -121,7 +124,7 @@ module demod
     .clk(core_clk),
     .reset(reset),
     .scan_en(scan_en),
-    .advance(advance),
+    .flow(flow),
     .y_i(y_i),
     .y_q(y_q),
     .y_valid(y_valid),

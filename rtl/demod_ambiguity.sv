@@ -4,7 +4,7 @@ module demod_ambiguity
   input  logic               clk,
   input  logic               reset,
   input  logic               scan_en,
-  input  logic               advance,
+  input  logic               flow,
   input  logic signed [11:0] u_i,
   input  logic signed [11:0] u_q,
   input  logic               valid,
@@ -20,7 +20,7 @@ module demod_ambiguity
   logic stage_enable;
   logic sum_clk;
 
-  assign stage_enable = advance | reset;
+  assign stage_enable = flow | reset;
 
   clock_gate u_sum_gate (
     .clk(clk),

@@ -4,7 +4,7 @@ module demod_carrier_loop
   input  logic               clk,
   input  logic               reset,
   input  logic               scan_en,
-  input  logic               advance,
+  input  logic               flow,
   input  logic signed [11:0] y_i,
   input  logic signed [11:0] y_q,
   input  logic               y_valid,
@@ -35,6 +35,7 @@ module demod_carrier_loop
   } tag_t;
 
   logic stage_enable;
+  logic nco_update;
   logic nco_clk;
   logic rotator_clk;
   logic tag_clk;
@@ -46,11 +47,14 @@ module demod_carrier_loop
   logic y_marker;
   logic rounding_marker;
 
-  assign stage_enable = advance | reset;
+  assign stage_enable = flow | reset;
+
+  // arrival at the derotator input, which steps the nco and loop filter
+  assign nco_update = flow & y_valid;
 
   clock_gate u_nco_gate (
     .clk(clk),
-    .enable(stage_enable),
+    .enable(nco_update | reset),
     .test_enable(scan_en),
     .gated_clk(nco_clk)
   );
@@ -85,14 +89,14 @@ module demod_carrier_loop
 
   clock_gate u_loop_marker_gate (
     .clk(clk),
-    .enable(reset | (advance & y_marker)),
+    .enable(reset | (flow & y_marker)),
     .test_enable(scan_en),
     .gated_clk(loop_marker_clk)
   );
 
   clock_gate u_held_settings_gate (
     .clk(clk),
-    .enable(reset | (advance & rounding_marker)),
+    .enable(reset | (flow & rounding_marker)),
     .test_enable(scan_en),
     .gated_clk(held_settings_clk)
   );
@@ -259,38 +263,41 @@ module demod_carrier_loop
     if (reset) begin
       u_strobe <= 1'b0;
     end else begin
-      u_strobe <= advance;
+      u_strobe <= flow;
     end
   end
 
-  // decision-directed error, eight symbols behind the derotator input
-  logic signed [15:0] error;
-  logic               error_valid;
+  // decision-directed error
+  logic [1:0][15:0] product;
+  logic             product_valid;
+  logic             product_data;
 
   demod_phase_detector u_phase_detector (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .advance(advance),
+    .flow(flow),
     .z_i(z_i),
     .z_q(z_q),
     .next_rot(rounding_tag.rot),
+    .next_valid(rounding_tag.valid),
     .next_data(rounding_tag.valid & (rounding_tag.kind == KIND_DATA)),
     .next_marker(rounding_marker),
     .next_modulation(rounding_modulation),
-    .error(error),
-    .error_valid(error_valid)
+    .product(product),
+    .product_valid(product_valid),
+    .product_data(product_data)
   );
 
-  // quarter-turn correction, delayed to meet the error
+  // quarter-turn correction, delayed to meet the product
   logic [1:0]       turns;
-  logic [2:0][1:0]  turns_delay;
+  logic [1:0][1:0]  turns_delay;
 
   demod_ambiguity u_ambiguity (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .advance(advance),
+    .flow(flow),
     .u_i(u_i),
     .u_q(u_q),
     .valid(u_valid),
@@ -298,6 +305,35 @@ module demod_carrier_loop
     .sosf(u_sosf),
     .ambig_en(u_ambig_en),
     .turns(turns)
+  );
+
+  always_ff @(posedge feedback_clk) begin
+    if (reset) begin
+      turns_delay <= '0;
+    end else begin
+      turns_delay <= {turns_delay[0], turns};
+    end
+  end
+
+  // errors in symbol order, so that the update after symbol n takes the error of symbol n - 8
+  // whatever the gaps in the stream
+  logic signed [15:0] error;
+  logic               error_valid;
+  logic [1:0]         error_turns;
+
+  demod_error_queue u_error_queue (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .flow(flow),
+    .arrival(nco_update),
+    .product(product),
+    .product_valid(product_valid),
+    .product_data(product_data),
+    .product_turns(turns_delay[1]),
+    .error(error),
+    .error_valid(error_valid),
+    .turns(error_turns)
   );
 
   // the error of symbol n - 8 enters the update after symbol n, so it is scaled with the
@@ -309,14 +345,12 @@ module demod_carrier_loop
   assign scaled_error = {error[15], error, 7'd0};
   assign proportional_error = error_valid ? 24'(scaled_error >>> kp_shift) : '0;
 
-  always_ff @(posedge feedback_clk) begin
+  always_ff @(posedge nco_clk) begin
     if (reset) begin
-      turns_delay <= '0;
       proportional <= '0;
       integral <= '0;
     end else begin
-      turns_delay <= {turns_delay[1:0], turns};
-      proportional <= proportional_error + {turns_delay[2], 22'd0};
+      proportional <= proportional_error + {error_turns, 22'd0};
       integral <= error_valid ? 24'(scaled_error >>> ki_shift) : '0;
     end
   end

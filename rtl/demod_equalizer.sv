@@ -5,6 +5,7 @@ module demod_equalizer
   input  logic                       reset,
   input  logic                       scan_en,
   input  logic                       advance,
+  input  logic                       flow,
   input  logic                       load_taps,
   input  logic [DELAY_TAPS*24-1:0]   taps,
   input  logic signed [11:0]         in_i,
@@ -179,18 +180,20 @@ module demod_equalizer
     end
   end
 
-  // every stage below moves once per arriving symbol
+  // line per arriving symbol, later stages with the flow
+  logic line_enable;
   logic stage_enable;
   logic line_clk;
   logic first_clk;
   logic second_clk;
   logic output_clk;
 
-  assign stage_enable = advance | reset;
+  assign line_enable = advance | reset;
+  assign stage_enable = flow | reset;
 
   clock_gate u_line_gate (
     .clk(clk),
-    .enable(stage_enable),
+    .enable(line_enable),
     .test_enable(scan_en),
     .gated_clk(line_clk)
   );
@@ -229,15 +232,22 @@ module demod_equalizer
       line_i[d] <= line_i[d-1];
       line_q[d] <= line_q[d-1];
     end
+    if (reset) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[DELAY_TAPS-2:0], 1'b1};
+    end
+  end
+
+  // the tag is valid only in the cycle after an arrival, so the first stage takes each symbol once
+  always_ff @(posedge first_clk) begin
     line_tag.kind <= in_kind;
     line_tag.rot <= in_rot;
     if (reset) begin
-      line_valid <= '0;
       line_tag.valid <= 1'b0;
       line_tag.sof <= 1'b0;
     end else begin
-      line_valid <= {line_valid[DELAY_TAPS-2:0], 1'b1};
-      line_tag.valid <= 1'b1;
+      line_tag.valid <= advance;
       line_tag.sof <= in_sof;
     end
   end

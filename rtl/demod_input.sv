@@ -18,6 +18,7 @@ module demod_input
   input  logic                     scan_en,
   output logic                     reset,
   output logic                     advance,
+  output logic                     flow,
   output logic                     load_taps,
   output logic [11:0]              symbol_i,
   output logic [11:0]              symbol_q,
@@ -58,6 +59,25 @@ module demod_input
 
   assign advance = symbol_valid & ~reset;
   assign load_taps = advance & symbol_sof;
+
+  // stages behind the delay line
+  // They keep moving for 11 cycles after an arrival, which takes the symbol through the 11 register
+  // stages to the symbol buffer and the error queue. The count must follow the depth of those stages.
+  localparam logic [3:0] DRAIN_CYCLES = 4'd11;
+
+  logic [3:0] drain_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_count <= '0;
+    end else if (advance) begin
+      drain_count <= DRAIN_CYCLES;
+    end else if (drain_count != 4'd0) begin
+      drain_count <= drain_count - 4'd1;
+    end
+  end
+
+  assign flow = (symbol_valid | (drain_count != 4'd0)) & ~reset;
 
   // pending settings, taken with the marked symbol
   logic pending_clk;

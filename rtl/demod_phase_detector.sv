@@ -4,15 +4,17 @@ module demod_phase_detector
   input  logic               clk,
   input  logic               reset,
   input  logic               scan_en,
-  input  logic               advance,
+  input  logic               flow,
   input  logic signed [11:0] z_i,
   input  logic signed [11:0] z_q,
   input  logic [1:0]         next_rot,
+  input  logic               next_valid,
   input  logic               next_data,
   input  logic               next_marker,
   input  logic [2:0]         next_modulation,
-  output logic signed [15:0] error,
-  output logic               error_valid
+  output logic [1:0][15:0]   product,
+  output logic               product_valid,
+  output logic               product_data
 );
 
   `include "demod_tables.svh"
@@ -27,15 +29,14 @@ module demod_phase_detector
 
   localparam int CANDIDATE_BITS = 15;
 
-  // every stage moves once per arriving symbol
+  // every stage moves with the flow, and the valid tags mark the stages that hold a symbol
   logic stage_enable;
   logic offset_clk;
   logic pair_clk;
   logic quad_clk;
   logic point_clk;
-  logic product_clk;
 
-  assign stage_enable = advance | reset;
+  assign stage_enable = flow | reset;
 
   clock_gate u_offset_gate (
     .clk(clk),
@@ -65,18 +66,12 @@ module demod_phase_detector
     .gated_clk(point_clk)
   );
 
-  clock_gate u_product_gate (
-    .clk(clk),
-    .enable(stage_enable),
-    .test_enable(scan_en),
-    .gated_clk(product_clk)
-  );
-
   // rotation copies, one for every two slots
   logic                   select_clk;
   logic [COPIES-1:0][1:0] rot_copy;
   logic [1:0]             rot;
   logic [2:0]             modulation;
+  logic                   valid;
   logic                   data;
 
   clock_gate u_select_gate (
@@ -90,8 +85,10 @@ module demod_phase_detector
     rot_copy <= {COPIES{next_rot}};
     modulation <= next_modulation;
     if (reset) begin
+      valid <= 1'b0;
       data <= 1'b0;
     end else begin
+      valid <= next_valid;
       data <= next_data;
     end
   end
@@ -107,7 +104,7 @@ module demod_phase_detector
 
   clock_gate u_points_gate (
     .clk(clk),
-    .enable(reset | (advance & next_marker)),
+    .enable(reset | (flow & next_marker)),
     .test_enable(scan_en),
     .gated_clk(points_clk)
   );
@@ -195,6 +192,7 @@ module demod_phase_detector
   logic signed [7:0]     grid_i_q1;
   logic signed [7:0]     grid_q_q1;
   logic [2:0]            modulation_q1;
+  logic                  valid_q1;
   logic                  data_q1;
 
   always_ff @(posedge offset_clk) begin
@@ -204,8 +202,10 @@ module demod_phase_detector
     grid_q_q1 <= grid_value(rot[0] ? z_i : z_q, rot[1] ^ rot[0]);
     modulation_q1 <= modulation;
     if (reset) begin
+      valid_q1 <= 1'b0;
       data_q1 <= 1'b0;
     end else begin
+      valid_q1 <= valid;
       data_q1 <= data;
     end
   end
@@ -264,6 +264,7 @@ module demod_phase_detector
   logic signed [7:0]        grid_i_q2;
   logic signed [7:0]        grid_q_q2;
   logic [2:0]               modulation_q2;
+  logic                     valid_q2;
   logic                     data_q2;
 
   always_ff @(posedge pair_clk) begin
@@ -272,8 +273,10 @@ module demod_phase_detector
     grid_q_q2 <= grid_q_q1;
     modulation_q2 <= modulation_q1;
     if (reset) begin
+      valid_q2 <= 1'b0;
       data_q2 <= 1'b0;
     end else begin
+      valid_q2 <= valid_q1;
       data_q2 <= data_q1;
     end
   end
@@ -298,6 +301,7 @@ module demod_phase_detector
   logic signed [7:0]        grid_i_q3;
   logic signed [7:0]        grid_q_q3;
   logic [2:0]               modulation_q3;
+  logic                     valid_q3;
   logic                     data_q3;
 
   always_ff @(posedge quad_clk) begin
@@ -306,8 +310,10 @@ module demod_phase_detector
     grid_q_q3 <= grid_q_q2;
     modulation_q3 <= modulation_q2;
     if (reset) begin
+      valid_q3 <= 1'b0;
       data_q3 <= 1'b0;
     end else begin
+      valid_q3 <= valid_q2;
       data_q3 <= data_q2;
     end
   end
@@ -334,6 +340,7 @@ module demod_phase_detector
   logic [7:0]        decided_im_q4;
   logic signed [7:0] grid_i_q4;
   logic signed [7:0] grid_q_q4;
+  logic              valid_q4;
   logic              data_q4;
 
   always_ff @(posedge point_clk) begin
@@ -342,8 +349,10 @@ module demod_phase_detector
     grid_i_q4 <= grid_i_q3;
     grid_q_q4 <= grid_q_q3;
     if (reset) begin
+      valid_q4 <= 1'b0;
       data_q4 <= 1'b0;
     end else begin
+      valid_q4 <= valid_q3;
       data_q4 <= data_q3;
     end
   end
@@ -373,7 +382,7 @@ module demod_phase_detector
   assign re_code = booth_encode(decided_re_q4, 1'b0);
   assign im_code = booth_encode(decided_im_q4, 1'b1);
 
-  // cross product ti * Pr - tr * Pi in carry-save form, added up in the loop filter
+  // cross product ti * Pr - tr * Pi in carry-save form, registered in the error queue
   localparam int WIDTH = 16;
   localparam int ROWS = 11;
   localparam logic [WIDTH-1:0] ROW_OFFSETS = WIDTH'(2 * 256 * 85);
@@ -402,8 +411,6 @@ module demod_phase_detector
   endfunction
 
   logic [ROWS-1:0][WIDTH-1:0] product_rows;
-  logic [1:0][WIDTH-1:0]      product_pair;
-  logic [1:0][WIDTH-1:0]      product_pair_q5;
 
   for (genvar k = 0; k < 4; k++) begin : g_product
     assign product_rows[k] = booth_row(re_code, grid_q_q4, k);
@@ -419,18 +426,10 @@ module demod_phase_detector
     .WIDTH(WIDTH)
   ) u_product_tree (
     .rows(product_rows),
-    .reduced(product_pair)
+    .reduced(product)
   );
 
-  always_ff @(posedge product_clk) begin
-    product_pair_q5 <= product_pair;
-    if (reset) begin
-      error_valid <= 1'b0;
-    end else begin
-      error_valid <= data_q4;
-    end
-  end
-
-  assign error = product_pair_q5[0] + product_pair_q5[1];
+  assign product_valid = valid_q4;
+  assign product_data = data_q4;
 
 endmodule
