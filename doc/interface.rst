@@ -50,6 +50,8 @@ LLR k is the soft value of label bit bps-1-k of the symbol (bps bits per symbol)
 
 The design holds a credit count that starts at 64 (LLR_CREDITS) when the core leaves reset. A data symbol is taken from the symbol buffer only while the count is above zero, and taking it uses one credit, so llr_valid never runs ahead of the credits. Each cycle with llr_credit high returns one credit. A credit returned in the cycle in which a data symbol takes one leaves the count unchanged. A credit that would raise the count above 64 is ignored and sets STICKY.CREDIT_ERROR. The decoder resets its own credit state with core_rst_n.
 
+A forwarded data symbol that sym_valid samples at edge X has its LLR word driven from edge X + 36 at the latest, as long as the credit count stays above zero. This holds whatever the input does after the symbol, gaps and the end of the stream included.
+
 Estimate link (north edge, core_clk)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -744,6 +744,8 @@ The specification's loop takes the error of symbol n - 8 into the phase of symbo
      - 1
      - phase accumulate
 
+Symbols may arrive with gaps. The stages behind the equalizer's delay line keep moving for 11 cycles after each arrival, while the delay line, the NCO and the loop filter step only with a symbol. An error can therefore be ready before the symbol that takes it has arrived. It then waits in order in the phase detector's output register, which is the head of a queue of seven entries, because at most eight symbols lie between the derotator input and the loop filter. Each entry holds the carry-save product, the data flag and the quarter turns (35 bits), so the queue adds 259 flops with its pointers. Its 2:1 mux is placed at the end of the product tree stage, which has no carry chain, and an unbroken stream leaves the queue empty.
+
 SLVT cells may be used inside the loop and on macro read paths, within the specification's share of 35% of all cells.
 
 Scan and clock gating

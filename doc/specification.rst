@@ -152,7 +152,7 @@ The superframe count is the value of SUPERFRAMES for that superframe, modulo 2^1
 Demodulator
 -----------
 
-The demod takes every forwarded symbol. The equalizer and the carrier loop advance once for each arriving symbol, whatever its kind, so their state is indexed by symbol n. The equalizer and loop settings of symbol n are those sampled at the last marked symbol up to n.
+The demod takes every forwarded symbol. The equalizer and the carrier loop advance once for each arriving symbol, whatever its kind, so their state is indexed by symbol n. Their outputs of symbol n depend only on symbols up to n, and no symbol waits in the demod for a later one. The equalizer and loop settings of symbol n are those sampled at the last marked symbol up to n.
 
 Equalizer
 ^^^^^^^^^

@@ -34,7 +34,7 @@ Carrier loop latency
 
 Each path is measured alone in a pair of its own. KP_SHIFT 0 with KI_SHIFT 23 opens only the proportional path, which must show the change at 24 + 9. KP_SHIFT 15 with KI_SHIFT 0 opens only the integrator, which must show it at 24 + 10, because the proportional share of 19 LSBs stays below the sine table's step of 2^15.
 
-The latency is counted in symbols. The demod's stages advance only when a symbol arrives, so idle cycles lengthen the loop in cycles by the same number.
+The latency is counted in symbols, which equals cycles in an unbroken stream. With gaps, an error waits in the demod's error queue for the symbol that takes it, and each idle cycle adds one cycle to the loop.
 
 Reset with the clock gates closed
 ---------------------------------

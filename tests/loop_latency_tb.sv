@@ -89,8 +89,6 @@ module loop_latency_tb;
   end
 
   // one symbol a cycle: the marked header symbol, the data symbols, then pilots
-  // the demod's stages move only when a symbol arrives, so the pilots carry the last data symbols out
-  // of the pipeline
   initial begin
     sym_i[0] = '0;
     sym_q[0] = '0;

@@ -75,8 +75,7 @@ module reset_gate_tb;
     sym_sof <= 1'b0;
   endtask
 
-  // a marked symbol makes stat_freq show the integrator once it reaches the loop, and the stages
-  // move only when symbols arrive, so header symbols carry it there
+  // a marked symbol makes stat_freq show the integrator once it reaches the loop
   task automatic show_integrator(output logic [23:0] value);
     send(1'b1, KIND_HEADER, POINT, POINT);
     for (int symbol = 0; symbol < 16; symbol++) begin
