@@ -81,7 +81,8 @@
       "+test=wrap",
       "+test=ambiguity",
       "+test=history",
-      "+test=registers"
+      "+test=registers",
+      "+test=scrambler"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,16 +20,18 @@ D of at least 17 * DT + 8 lets every field's dump end before the next field star
 Scramblers
 ^^^^^^^^^^
 
-Both scramblers use the standard's Gold-sequence generator, with two 18-bit registers x and y. At the superframe start x is loaded with the seed and y with all ones. For each symbol the scrambler covers, the rotation R (0 to 3) is formed and then both registers advance:
+Both scramblers use the Gold-sequence generator of EN 302 307-1, clause 5.5.4, with two 18-bit registers x and y. At the superframe start x is loaded with the seed and y with all ones. For each symbol the scrambler covers, the rotation R (0 to 3) is formed and then both registers advance:
 
 ::
 
   z   = x[0] ^ y[0]
   zq  = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11]
-        ^ y[12] ^ y[13] ^ y[14] ^ y[15] ^ y[16] ^ y[17]
+        ^ y[12] ^ y[13] ^ y[14] ^ y[15]
   R   = 2 * zq + z
   x   = {x[0] ^ x[7], x[17:1]}
   y   = {y[0] ^ y[5] ^ y[7] ^ y[10], y[17:1]}
+
+z is the Gold bit of the present symbol, and zq is the Gold bit of the symbol 131,072 positions later, expressed in the present register state.
 
 The reference scrambler (REF_SEED) covers the SOSF and every pilot symbol, in stream order. The payload scrambler (PAYLOAD_SEED) covers the header symbols after the SOSF and every data symbol. A transmitted symbol is its constellation point rotated by R quarter turns.
 

@@ -10,7 +10,7 @@ index 0aef8a9..2e33f71 100644
 +      "+test=saturation",
        "+test=ambiguity",
        "+test=history",
-       "+test=registers"
+       "+test=registers",
 diff --git a/designs/corr_slice.json b/designs/corr_slice.json
 index 65c3395..dbf2732 100644
 --- a/designs/corr_slice.json
@@ -23,7 +23,7 @@ index 65c3395..dbf2732 100644
 +      "+test=saturation",
        "+test=ambiguity",
        "+test=history",
-       "+test=registers"
+       "+test=registers",
 diff --git a/designs/demod.json b/designs/demod.json
 index 18c2c51..24bd691 100644
 --- a/designs/demod.json
@@ -36,7 +36,7 @@ index 18c2c51..24bd691 100644
 +      "+test=saturation",
        "+test=ambiguity",
        "+test=history",
-       "+test=registers"
+       "+test=registers",
 diff --git a/model/flatfish_model.py b/model/flatfish_model.py
 index 8f1464a..40c28d1 100644
 --- a/model/flatfish_model.py
@@ -309,7 +309,7 @@ index 6807eb9..0a92910 100644
 +    "saturation": case_saturation,
      "ambiguity": case_ambiguity,
      "history": case_history,
- }
+     "scrambler": case_scrambler,
 diff --git a/model/test_model.py b/model/test_model.py
 index ecfc79f..9cafa2c 100644
 --- a/model/test_model.py

@@ -657,6 +657,18 @@ def case_ambiguity():
     return case, [core]
 
 
+def case_scrambler():
+    # the standard's default seed on both scramblers, with a clean channel
+    settings = base_settings(ref_seed=1, payload_seed=1)
+    link = ch.Channel(taps={0: (1.0,)})
+    case = Case("scrambler", settings, 4, link, seed=1212)
+    case.generate()
+    core = case.run_model()
+    errors = case.decision_errors(core)
+    assert all(wrong == 0 for wrong, _ in errors.values()), f"scrambler: decision errors {errors}"
+    return case, [core]
+
+
 def case_history():
     settings = base_settings(periods=8, ref_seed=0x24680, payload_seed=0x13579,
                              modulation=model.APSK32, llr_shift=5)
@@ -751,6 +763,7 @@ CASES = {
     "wrap": case_wrap,
     "ambiguity": case_ambiguity,
     "history": case_history,
+    "scrambler": case_scrambler,
 }
 
 

@@ -108,6 +108,20 @@ def test_rotation_saturates():
     assert model.unrotate(*model.rotate(100, -7, 3), 3) == (100, -7)
 
 
+def test_gold_rotations_follow_standard():
+    # R(i) = 2 z(i + 131072) + z(i), from the sequence recursions of EN 302 307-1, clause 5.5.4
+    count = 2000
+    for seed in (1, 0x2A5C1):
+        x = [(seed >> k) & 1 for k in range(18)]
+        y = [1] * 18
+        for i in range(count + 131072):
+            x.append(x[i + 7] ^ x[i])
+            y.append(y[i + 10] ^ y[i + 7] ^ y[i + 5] ^ y[i])
+        z = [a ^ b for a, b in zip(x, y)]
+        expected = [2 * z[i + 131072] + z[i] for i in range(count)]
+        assert model.gold_rotations(seed, count).tolist() == expected, f"seed {seed:#x}"
+
+
 def test_sync_and_report_framing():
     core, transmission = simulate(ch.Channel(noise=10.0), superframes=3)
     locks = [index for index, event, *rest in core.events if event == "lock"]

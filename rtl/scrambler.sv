@@ -24,7 +24,7 @@ module scrambler (
 
   assign z = x_now[0] ^ y_now[0];
   assign zq = x_now[4] ^ x_now[6] ^ x_now[15] ^ y_now[5] ^ y_now[6] ^ y_now[8] ^ y_now[9] ^ y_now[10]
-            ^ y_now[11] ^ y_now[12] ^ y_now[13] ^ y_now[14] ^ y_now[15] ^ y_now[16] ^ y_now[17];
+            ^ y_now[11] ^ y_now[12] ^ y_now[13] ^ y_now[14] ^ y_now[15];
   assign rotation = {zq, z};
 
   logic state_clk;

@@ -20,7 +20,7 @@ module sosf_coefficients
     logic zq;
     z = x[0] ^ y[0];
     zq = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11]
-       ^ y[12] ^ y[13] ^ y[14] ^ y[15] ^ y[16] ^ y[17];
+       ^ y[12] ^ y[13] ^ y[14] ^ y[15];
     return {zq, z};
   endfunction
 
