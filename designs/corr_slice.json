@@ -71,7 +71,9 @@
       "+test=ambiguity",
       "+test=history",
       "+test=registers",
-      "+test=scrambler"
+      "+test=scrambler",
+      "+test=sosf",
+      "+test=sosf_index"
     ]
   },
   "spec": "doc/specification.rst",

@@ -135,6 +135,7 @@ Offset   Name              Access  Reset          Fields
 0x02C    MODCOD            RW      0x00000400     2:0 modulation (0 QPSK, 1 8PSK, 2 16APSK, 3 32APSK, 4 64APSK), 11:8 LLR_SHIFT
 0x030    LOOP              RW      0x00000C06     3:0 KP_SHIFT, 12:8 KI_SHIFT (legal 0 to 23)
 0x034    SUM_SHIFT         RW      3              3:0 right shift of field values into the superframe sums
+0x038    SOSF_INDEX        RW      0              7:0 SOSF index of the carrier (specification, SOSF pattern)
 0x040    EQ_TAP0           RW      0x00000400     11:0 real, 27:16 imaginary, signed, 1.0 is 1024
 0x044+   EQ_TAPd           RW      0              tap d at 0x040 + 4d, for d below DELAY_TAPS
 0x080    HIST_ADDR         RW      0              6:0 word, 10:7 slot, 13:12 slice; a write starts a history read
@@ -151,7 +152,7 @@ A sticky bit is set by the core and cleared by writing 1 to it. If the core sets
 COMMIT
 ^^^^^^
 
-Writing CONTROL with bit 0 set requests a COMMIT. The core checks the format in HEADER_LEN, PERIODS, DATA_LEN, SYNC_MISS_LIMIT, MODCOD and LOOP against the legal ranges above and the format rule of the specification (Superframe format). An illegal format sets STICKY.FORMAT_ERROR and loads nothing. A legal one is loaded into the shadows at once while sync is unlocked. While sync is locked, STATUS.COMMIT_PENDING is set and the shadows are loaded at the next superframe start, where the pending bit clears. A COMMIT still pending when sync unlocks is loaded at that moment. A COMMIT that reaches the core in the cycle of a superframe start is applied at that start. A second COMMIT while one is pending replaces it. The end of a core reset loads every shadow from the configuration registers without a format check, so firmware must keep them legal. An illegal format loaded that way has no defined result.
+Writing CONTROL with bit 0 set requests a COMMIT. The core checks the format in HEADER_LEN, PERIODS, DATA_LEN, SYNC_MISS_LIMIT, MODCOD and LOOP against the legal ranges above and the format rule of the specification (Superframe format). An illegal format sets STICKY.FORMAT_ERROR and loads nothing. A legal one is loaded into the shadows at once while sync is unlocked. While sync is locked, STATUS.COMMIT_PENDING is set and the shadows are loaded at the next superframe start, where the pending bit clears. A COMMIT still pending when sync unlocks is loaded at that moment. A COMMIT that reaches the core in the cycle of a superframe start is applied at that start. A second COMMIT while one is pending replaces it. The end of a core reset loads every shadow from the configuration registers without a format check, so firmware must keep them legal. An illegal format loaded that way has no defined result. SOSF_INDEX is loaded together with REF_SEED, and the specification (Superframe sync) gives the effect of a change of either on the search.
 
 The new settings apply from the first symbol of the superframe at which they are loaded. That symbol carries a marker (sym_sof) to the demod, whose stages change over as the marker passes them, so every symbol is processed with the settings under which it arrived.
 

@@ -38,7 +38,9 @@ The reference scrambler (REF_SEED) covers the SOSF and every pilot symbol, in st
 SOSF pattern
 ^^^^^^^^^^^^
 
-The SOSF is pi/2-BPSK of 270 bits b_k from a 9-bit LFSR s that starts at 0x1FF. For each k, b_k = s[0] and then s = {s[0] ^ s[4], s[8:1]}. Symbol k has the quadrant p_k = (2 * b_k + (k mod 2)) mod 4, meaning the point at 45 + 90 * p_k degrees, and is then rotated by the reference rotation R_k. Its expected quadrant is c_k = (p_k + R_k) mod 4.
+The SOSF is built from Walsh-Hadamard sequences as EN 302 307-2, Annex E defines it, with the SOSF index i of the carrier in SOSF_INDEX. Symbols k = 0 to 255 take entry (i, k) of the 256-point matrix. The 14 padding symbols k = 256 to 269 take entry (i mod 16, k - 255) of the 16-point matrix, which leaves out its first and last columns. The matrices follow Sylvester's construction (H1 = [1], H2n = [[Hn, Hn], [Hn, -Hn]]), so entry (r, c) is -1 when r AND c has odd parity and +1 otherwise.
+
+An entry of +1 is sent as (1+j)/sqrt 2 and an entry of -1 as its negation, so symbol k has the quadrant p_k = 0 or 2, meaning the point at 45 + 90 * p_k degrees. It is then rotated by the reference rotation R_k, and its expected quadrant is c_k = (p_k + R_k) mod 4.
 
 Superframe sync
 ---------------
@@ -51,9 +53,9 @@ Every received symbol gives a sign pair sI = +1 if sym_i >= 0 else -1, and sQ li
   CQ = sum_k (sQ_k * eI_k - sI_k * eQ_k)
   metric = |CI| + |CQ|
 
-While unlocked, the first symbol whose metric reaches SYNC_THRESHOLD is taken as SOSF symbol 269. Sync is then locked and the frame timer counts from there. While locked, the metric is checked only at SOSF symbol 269 of each superframe. A check below the threshold counts a miss, and a check that passes clears the count. When the count reaches SYNC_MISS_LIMIT, sync unlocks, sets STICKY.LOCK_LOST and searches again from the next symbol. Positions before the 270th symbol after reset, or after an unlocked COMMIT that changes REF_SEED, are not searched. A change of REF_SEED applied while locked does not restart that count.
+While unlocked, the first symbol whose metric reaches SYNC_THRESHOLD is taken as SOSF symbol 269. Sync is then locked and the frame timer counts from there. While locked, the metric is checked only at SOSF symbol 269 of each superframe. A check below the threshold counts a miss, and a check that passes clears the count. When the count reaches SYNC_MISS_LIMIT, sync unlocks, sets STICKY.LOCK_LOST and searches again from the next symbol. Positions before the 270th symbol after reset, or after an unlocked COMMIT that changes REF_SEED or SOSF_INDEX, are not searched. A change of either applied while locked does not restart that count.
 
-The coefficients c_k depend on REF_SEED. They are recomputed after every shadow load that changes REF_SEED, two per cycle, and a change while locked is computed ahead from the pending value so that the check of the next superframe uses the new seed.
+The coefficients c_k depend on REF_SEED and SOSF_INDEX. They are recomputed after every shadow load that changes either, two per cycle, and a change while locked is computed ahead from the pending values so that the check of the next superframe uses the new ones.
 
 Forwarding
 ^^^^^^^^^^

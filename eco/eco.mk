@@ -7,7 +7,7 @@ ECO_FILES := design.json scripts/run_bench.sh tests/icg_cell.sv
 
 # cases whose expected reports the ECO model writes again, and the ECO's own directed case
 ECO_CASES := workload multitap core_reset cfg_reset credits commit_buffer est_stall lock ambiguity history \
-  scrambler
+  scrambler sosf sosf_index
 ECO_DIRECTED := saturation
 
 ECO_BENCH_CONFIG := signoff/corr_slice.toml

@@ -55,6 +55,7 @@ REG_PAYLOAD_SEED = 0x028
 REG_MODCOD = 0x02C
 REG_LOOP = 0x030
 REG_SUM_SHIFT = 0x034
+REG_SOSF_INDEX = 0x038
 REG_EQ_TAP0 = 0x040
 REG_HIST_ADDR = 0x080
 
@@ -160,13 +161,13 @@ def gold_rotations(seed, count):
 
 
 @lru_cache(maxsize=None)
-def sosf_quadrants():
-    state = 0x1FF
+def sosf_quadrants(index):
+    # row index of the 256-point Walsh-Hadamard matrix, then columns 1 to 14 of row index mod 16 of the
+    # 16-point one, with -1 at the quadrant opposite (1+j)
     quadrants = np.empty(SOSF_LEN, dtype=np.int64)
     for k in range(SOSF_LEN):
-        bit = state & 1
-        quadrants[k] = (2 * bit + (k & 1)) & 3
-        state = (state >> 1) | (((state ^ (state >> 4)) & 1) << 8)
+        row, column = (index, k) if k < 256 else (index & 15, k - 255)
+        quadrants[k] = 2 * (bin(row & column).count("1") & 1)
     quadrants.setflags(write=False)
     return quadrants
 
@@ -175,8 +176,8 @@ QUADRANT_SIGNS = np.array([(1, 1), (-1, 1), (-1, -1), (1, -1)], dtype=np.int64)
 
 
 @lru_cache(maxsize=None)
-def sync_coefficients(ref_seed):
-    expected = (sosf_quadrants() + gold_rotations(ref_seed, SOSF_LEN)) & 3
+def sync_coefficients(ref_seed, sosf_index):
+    expected = (sosf_quadrants(sosf_index) + gold_rotations(ref_seed, SOSF_LEN)) & 3
     signs = QUADRANT_SIGNS[expected]
     return expected, signs[:, 0].copy(), signs[:, 1].copy()
 
@@ -200,6 +201,7 @@ class Settings:
     sync_threshold: int = 400
     sync_miss_limit: int = 3
     ref_seed: int = 1
+    sosf_index: int = 0
     payload_seed: int = 1
     modulation: int = QPSK
     llr_shift: int = 4
@@ -242,6 +244,7 @@ class Settings:
             (REG_SYNC_THRESHOLD, self.sync_threshold),
             (REG_SYNC_MISS_LIMIT, self.sync_miss_limit),
             (REG_REF_SEED, self.ref_seed),
+            (REG_SOSF_INDEX, self.sosf_index),
             (REG_PAYLOAD_SEED, self.payload_seed),
             (REG_MODCOD, self.modulation | self.llr_shift << 8),
             (REG_LOOP, self.kp_shift | self.ki_shift << 8),
@@ -280,7 +283,7 @@ class Layout:
         reference = gold_rotations(settings.ref_seed, SOSF_LEN + FIELD_LEN * settings.periods)
         payload = gold_rotations(settings.payload_seed,
                                  header - SOSF_LEN + settings.data_len * settings.periods)
-        expected, _, _ = sync_coefficients(settings.ref_seed)
+        expected, _, _ = sync_coefficients(settings.ref_seed, settings.sosf_index)
         rotation = np.zeros(length, dtype=np.int64)
         rotation[:SOSF_LEN] = expected
         rotation[kind == KIND_PILOT] = reference[SOSF_LEN:]
@@ -290,15 +293,15 @@ class Layout:
 
 
 @lru_cache(maxsize=64)
-def layout_for(header_len, periods, data_len, ref_seed, payload_seed):
+def layout_for(header_len, periods, data_len, ref_seed, sosf_index, payload_seed):
     settings = Settings(header_len=header_len, periods=periods, data_len=data_len,
-                        ref_seed=ref_seed, payload_seed=payload_seed)
+                        ref_seed=ref_seed, sosf_index=sosf_index, payload_seed=payload_seed)
     return Layout(settings)
 
 
 def layout_of(settings):
     return layout_for(settings.header_len, settings.periods, settings.data_len,
-                      settings.ref_seed, settings.payload_seed)
+                      settings.ref_seed, settings.sosf_index, settings.payload_seed)
 
 
 class SuperframeSync:
@@ -320,8 +323,8 @@ class SuperframeSync:
     def searchable(self):
         return self.since_restart >= SOSF_LEN
 
-    def metric(self, ref_seed):
-        _, expect_i, expect_q = sync_coefficients(ref_seed)
+    def metric(self, settings):
+        _, expect_i, expect_q = sync_coefficients(settings.ref_seed, settings.sosf_index)
         order = np.r_[self.pointer:SOSF_LEN, 0:self.pointer]
         sign_i = self.sign_i[order]
         sign_q = self.sign_q[order]
@@ -518,7 +521,8 @@ class Flatfish:
         self.pending = None
 
     def _load(self, settings):
-        if settings.ref_seed != self.active.ref_seed and not self.locked:
+        old = self.active
+        if (settings.ref_seed, settings.sosf_index) != (old.ref_seed, old.sosf_index) and not self.locked:
             self.sync.restart()
         self.active = settings
 
@@ -530,7 +534,7 @@ class Flatfish:
         # search
         if not self.locked:
             found = self.sync.searchable() and \
-                self.sync.metric(self.active.ref_seed) >= self.active.sync_threshold
+                self.sync.metric(self.active) >= self.active.sync_threshold
             if found:
                 self.locked = True
                 self.position = SOSF_LEN - 1
@@ -547,7 +551,7 @@ class Flatfish:
 
         unlock = False
         if self.position == SOSF_LEN - 1:
-            if self.sync.metric(self.active.ref_seed) >= self.active.sync_threshold:
+            if self.sync.metric(self.active) >= self.active.sync_threshold:
                 self.misses = 0
             else:
                 self.misses += 1

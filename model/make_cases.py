@@ -11,7 +11,7 @@ DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases")
 
 WRITE_SPACING = 20
 SETUP_START = 20
-SETUP_WRITES = 11 + model.DELAY_TAPS
+SETUP_WRITES = 12 + model.DELAY_TAPS
 STIMULUS_START = SETUP_START + SETUP_WRITES * WRITE_SPACING + 400
 RUN_ON = 2000
 
@@ -348,7 +348,7 @@ def sync_metric(case, superframe):
     start = case.starts[superframe]
     for index in range(start, start + model.SOSF_LEN):
         sync.push(int(case.re[index]), int(case.im[index]))
-    return sync.metric(case.tx_settings[superframe].ref_seed)
+    return sync.metric(case.tx_settings[superframe])
 
 
 def quarter_turn_frequency(settings):
@@ -669,6 +669,33 @@ def case_scrambler():
     return case, [core]
 
 
+def case_sosf():
+    # index 0 with a start phase of 100 degrees, so that the quarter-turn sum over the SOSF must be right
+    settings = base_settings(ref_seed=0x1ACE5, payload_seed=0x2D00B)
+    link = ch.Channel(taps={0: (1.0,)}, phase_deg=100.0, noise=8.0)
+    case = Case("sosf", settings, 4, link, seed=1313)
+    case.generate()
+    core = case.run_model()
+    errors = case.decision_errors(core)
+    assert all(wrong == 0 for wrong, _ in errors.values()), f"sosf: decision errors {errors}"
+    return case, [core]
+
+
+def case_sosf_index():
+    # A nonzero index from the setup before the first COMMIT. The threshold takes the full metric, so that
+    # every symbol of the SOSF, the 14 padding symbols too, must match.
+    settings = base_settings(ref_seed=0x0D1CE, payload_seed=0x31337, sosf_index=0x5B, sync_threshold=540)
+    link = ch.Channel(taps={0: (1.0,)}, phase_deg=-100.0, noise=8.0)
+    case = Case("sosf_index", settings, 4, link, seed=1414)
+    case.generate()
+    core = case.run_model()
+    metrics = [sync_metric(case, superframe) for superframe in range(4)]
+    assert metrics == [540] * 4, f"sosf_index: header metrics {metrics}"
+    errors = case.decision_errors(core)
+    assert all(wrong == 0 for wrong, _ in errors.values()), f"sosf_index: decision errors {errors}"
+    return case, [core]
+
+
 def case_history():
     settings = base_settings(periods=8, ref_seed=0x24680, payload_seed=0x13579,
                              modulation=model.APSK32, llr_shift=5)
@@ -764,6 +791,8 @@ CASES = {
     "ambiguity": case_ambiguity,
     "history": case_history,
     "scrambler": case_scrambler,
+    "sosf": case_sosf,
+    "sosf_index": case_sosf_index,
 }
 
 

@@ -122,6 +122,19 @@ def test_gold_rotations_follow_standard():
         assert model.gold_rotations(seed, count).tolist() == expected, f"seed {seed:#x}"
 
 
+def test_sosf_follows_walsh_hadamard():
+    # Sylvester's construction, row i of the 256-point matrix and columns 1 to 14 of row i mod 16 of the
+    # 16-point one (EN 302 307-2, Annex E)
+    matrix = np.array([[1]])
+    matrices = {}
+    while len(matrix) < 256:
+        matrix = np.block([[matrix, matrix], [matrix, -matrix]])
+        matrices[len(matrix)] = matrix
+    for index in (0, 1, 0x5B, 0xFF):
+        entries = np.concatenate([matrices[256][index], matrices[16][index % 16][1:15]])
+        assert (model.sosf_quadrants(index) == np.where(entries < 0, 2, 0)).all(), f"index {index:#x}"
+
+
 def test_sync_and_report_framing():
     core, transmission = simulate(ch.Channel(noise=10.0), superframes=3)
     locks = [index for index, event, *rest in core.events if event == "lock"]

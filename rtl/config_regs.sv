@@ -33,6 +33,7 @@ module config_regs
   output logic [10:0]               sync_threshold,
   output logic [3:0]                sync_miss_limit,
   output logic [17:0]               ref_seed,
+  output logic [7:0]                sosf_index,
   output logic [17:0]               payload_seed,
   output logic [2:0]                modulation,
   output logic [3:0]                llr_shift,
@@ -64,6 +65,7 @@ module config_regs
   localparam logic [9:0] WORD_MODCOD = 10'd11;
   localparam logic [9:0] WORD_LOOP = 10'd12;
   localparam logic [9:0] WORD_SUM_SHIFT = 10'd13;
+  localparam logic [9:0] WORD_SOSF_INDEX = 10'd14;
   localparam logic [9:0] WORD_EQ_TAP0 = 10'd16;
   localparam logic [9:0] WORD_HIST_ADDR = 10'd32;
   localparam logic [9:0] WORD_HIST_DATA_I = 10'd34;
@@ -85,7 +87,7 @@ module config_regs
     case (word)
       WORD_ID, WORD_CONTROL, WORD_STATUS, WORD_STICKY, WORD_HEADER_LEN, WORD_PERIODS, WORD_DATA_LEN,
       WORD_SYNC_THRESHOLD, WORD_SYNC_MISS_LIMIT, WORD_REF_SEED, WORD_PAYLOAD_SEED, WORD_MODCOD,
-      WORD_LOOP, WORD_SUM_SHIFT, WORD_HIST_ADDR, WORD_HIST_DATA_I, WORD_HIST_DATA_Q,
+      WORD_LOOP, WORD_SUM_SHIFT, WORD_SOSF_INDEX, WORD_HIST_ADDR, WORD_HIST_DATA_I, WORD_HIST_DATA_Q,
       WORD_SUPERFRAMES, WORD_FREQ: mapped = 1'b1;
       default: mapped = (word >= WORD_EQ_TAP0) && (word < WORD_EQ_TAP0 + 10'(DELAY_TAPS));
     endcase
@@ -119,6 +121,7 @@ module config_regs
       sync_threshold <= 11'd400;
       sync_miss_limit <= 4'd3;
       ref_seed <= 18'd1;
+      sosf_index <= 8'd0;
       payload_seed <= 18'd1;
       modulation <= MOD_QPSK;
       llr_shift <= 4'd4;
@@ -162,6 +165,7 @@ module config_regs
           ki_shift <= (ki_shift & ~lane_mask[12:8]) | (write_data[12:8] & lane_mask[12:8]);
         end
         WORD_SUM_SHIFT: sum_shift <= (sum_shift & ~lane_mask[3:0]) | (write_data[3:0] & lane_mask[3:0]);
+        WORD_SOSF_INDEX: sosf_index <= (sosf_index & ~lane_mask[7:0]) | (write_data[7:0] & lane_mask[7:0]);
         WORD_HIST_ADDR: begin
           hist_addr[6:0] <= (hist_addr[6:0] & ~lane_mask[6:0]) | (write_data[6:0] & lane_mask[6:0]);
           hist_addr[12:7] <= (hist_addr[12:7] & ~{lane_mask[13:12], lane_mask[10:7]})
@@ -204,6 +208,7 @@ module config_regs
       WORD_MODCOD: read_data = {20'd0, llr_shift, 5'd0, modulation};
       WORD_LOOP: read_data = {19'd0, ki_shift, 4'd0, kp_shift};
       WORD_SUM_SHIFT: read_data = {28'd0, sum_shift};
+      WORD_SOSF_INDEX: read_data = {24'd0, sosf_index};
       WORD_HIST_ADDR: read_data = {18'd0, hist_addr[12:11], 1'b0, hist_addr[10:0]};
       WORD_HIST_DATA_I: read_data = status_hist_data_i;
       WORD_HIST_DATA_Q: read_data = status_hist_data_q;

@@ -22,6 +22,7 @@ module config_shadow
   input  logic [10:0]               cfg_sync_threshold,
   input  logic [3:0]                cfg_sync_miss_limit,
   input  logic [17:0]               cfg_ref_seed,
+  input  logic [7:0]                cfg_sosf_index,
   input  logic [17:0]               cfg_payload_seed,
   input  logic [2:0]                cfg_modulation,
   input  logic [3:0]                cfg_llr_shift,
@@ -39,6 +40,7 @@ module config_shadow
   output logic [10:0]               sync_threshold,
   output logic [3:0]                sync_miss_limit,
   output logic [17:0]               ref_seed,
+  output logic [7:0]                sosf_index,
   output logic [17:0]               payload_seed,
   output logic [2:0]                modulation,
   output logic [3:0]                llr_shift,
@@ -46,11 +48,13 @@ module config_shadow
   output logic [4:0]                ki_shift,
   output logic [3:0]                sum_shift,
   output logic [DELAY_TAPS*24-1:0]  eq_taps,
-  output logic [17:0]               pending_ref_seed
+  output logic [17:0]               pending_ref_seed,
+  output logic [7:0]                pending_sosf_index
 );
 
-  localparam int SETTINGS_BITS = 107 + DELAY_TAPS * 24;
+  localparam int SETTINGS_BITS = 115 + DELAY_TAPS * 24;
   localparam int REF_SEED_LSB = DELAY_TAPS * 24 + 38;
+  localparam int SOSF_INDEX_LSB = REF_SEED_LSB + 18;
 
   logic [SETTINGS_BITS-1:0] cfg_settings;
   logic [SETTINGS_BITS-1:0] pending_settings;
@@ -58,13 +62,13 @@ module config_shadow
 
   assign cfg_settings = {
     cfg_ambig_en, cfg_ramp_en, cfg_report_en, cfg_header_len, cfg_periods, cfg_data_len,
-    cfg_sync_threshold, cfg_sync_miss_limit, cfg_ref_seed, cfg_payload_seed, cfg_modulation,
+    cfg_sync_threshold, cfg_sync_miss_limit, cfg_sosf_index, cfg_ref_seed, cfg_payload_seed, cfg_modulation,
     cfg_llr_shift, cfg_kp_shift, cfg_ki_shift, cfg_sum_shift, cfg_eq_taps
   };
 
   assign {
     ambig_en, ramp_en, report_en, header_len, periods, data_len,
-    sync_threshold, sync_miss_limit, ref_seed, payload_seed, modulation,
+    sync_threshold, sync_miss_limit, sosf_index, ref_seed, payload_seed, modulation,
     llr_shift, kp_shift, ki_shift, sum_shift, eq_taps
   } = active_settings;
 
@@ -116,6 +120,7 @@ module config_shadow
   end
 
   assign pending_ref_seed = pending_settings[REF_SEED_LSB +: 18];
+  assign pending_sosf_index = pending_settings[SOSF_INDEX_LSB +: 8];
 
   // active copy, loaded from the registers throughout a core reset
   logic active_clk;

@@ -146,6 +146,7 @@ module flatfish
   logic [10:0]              cfg_sync_threshold;
   logic [3:0]               cfg_sync_miss_limit;
   logic [17:0]              cfg_ref_seed;
+  logic [7:0]               cfg_sosf_index;
   logic [17:0]              cfg_payload_seed;
   logic [2:0]               cfg_modulation;
   logic [3:0]               cfg_llr_shift;
@@ -200,6 +201,7 @@ module flatfish
     .sync_threshold(cfg_sync_threshold),
     .sync_miss_limit(cfg_sync_miss_limit),
     .ref_seed(cfg_ref_seed),
+    .sosf_index(cfg_sosf_index),
     .payload_seed(cfg_payload_seed),
     .modulation(cfg_modulation),
     .llr_shift(cfg_llr_shift),
@@ -227,6 +229,7 @@ module flatfish
   logic [10:0]              sync_threshold;
   logic [3:0]               sync_miss_limit;
   logic [17:0]              ref_seed;
+  logic [7:0]               sosf_index;
   logic [17:0]              payload_seed;
   logic [2:0]               modulation;
   logic [3:0]               llr_shift;
@@ -235,6 +238,7 @@ module flatfish
   logic [3:0]               sum_shift;
   logic [DELAY_TAPS*24-1:0] eq_taps;
   logic [17:0]              pending_ref_seed;
+  logic [7:0]               pending_sosf_index;
 
   config_shadow u_config_shadow (
     .clk(core_clk),
@@ -256,6 +260,7 @@ module flatfish
     .cfg_sync_threshold(cfg_sync_threshold),
     .cfg_sync_miss_limit(cfg_sync_miss_limit),
     .cfg_ref_seed(cfg_ref_seed),
+    .cfg_sosf_index(cfg_sosf_index),
     .cfg_payload_seed(cfg_payload_seed),
     .cfg_modulation(cfg_modulation),
     .cfg_llr_shift(cfg_llr_shift),
@@ -272,6 +277,7 @@ module flatfish
     .sync_threshold(sync_threshold),
     .sync_miss_limit(sync_miss_limit),
     .ref_seed(ref_seed),
+    .sosf_index(sosf_index),
     .payload_seed(payload_seed),
     .modulation(modulation),
     .llr_shift(llr_shift),
@@ -279,7 +285,8 @@ module flatfish
     .ki_shift(ki_shift),
     .sum_shift(sum_shift),
     .eq_taps(eq_taps),
-    .pending_ref_seed(pending_ref_seed)
+    .pending_ref_seed(pending_ref_seed),
+    .pending_sosf_index(pending_sosf_index)
   );
 
   // sticky flags
@@ -322,6 +329,8 @@ module flatfish
     .scan_en(scan_en),
     .active_seed(ref_seed),
     .pending_seed(pending_ref_seed),
+    .active_index(sosf_index),
+    .pending_index(pending_sosf_index),
     .use_pending(commit_pending & locked & checked),
     .expect_negative(expect_negative),
     .restart(coefficient_restart)
@@ -373,6 +382,7 @@ module flatfish
     .periods(periods),
     .data_len(data_len),
     .ref_seed(ref_seed),
+    .sosf_index(sosf_index),
     .payload_seed(payload_seed),
     .at_check(at_check),
     .checked(checked),

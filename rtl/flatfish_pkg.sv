@@ -30,4 +30,14 @@ package flatfish_pkg;
   localparam logic [2:0] MOD_32APSK = 3'd3;
   localparam logic [2:0] MOD_64APSK = 3'd4;
 
+  // SOSF symbol k of index i is negative where row and column of the Walsh-Hadamard matrix have odd parity,
+  // with columns 1 to 14 of row i mod 16 for the padding symbols from k = 256
+  function automatic logic sosf_negative(input logic [7:0] index, input logic [8:0] symbol);
+    logic [7:0] row;
+    logic [7:0] column;
+    row = symbol[8] ? {4'd0, index[3:0]} : index;
+    column = symbol[8] ? {4'd0, symbol[3:0] + 4'd1} : symbol[7:0];
+    return ^(row & column);
+  endfunction
+
 endpackage

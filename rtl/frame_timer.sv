@@ -13,6 +13,7 @@ module frame_timer
   input  logic [9:0]  periods,
   input  logic [10:0] data_len,
   input  logic [17:0] ref_seed,
+  input  logic [7:0]  sosf_index,
   input  logic [17:0] payload_seed,
 
   output logic        at_check,
@@ -213,24 +214,9 @@ module frame_timer
     .rotation(payload_rotation)
   );
 
-  logic [8:0] sosf_state;
-  logic [8:0] sosf_now;
   logic [1:0] sosf_quadrant;
-  logic sosf_clk;
 
-  assign sosf_now = at_sof ? 9'h1FF : sosf_state;
-  assign sosf_quadrant = {sosf_now[0], header_count[0]};
-
-  clock_gate u_sosf_gate (
-    .clk(clk),
-    .enable(forward & in_sosf),
-    .test_enable(scan_en),
-    .gated_clk(sosf_clk)
-  );
-
-  always_ff @(posedge sosf_clk) begin
-    sosf_state <= {sosf_now[0] ^ sosf_now[4], sosf_now[8:1]};
-  end
+  assign sosf_quadrant = {sosf_negative(sosf_index, header_count[8:0]), 1'b0};
 
   // slot of the next broadcast field
   logic [3:0] slot;

@@ -7,6 +7,8 @@ module sosf_coefficients
 
   input  logic [17:0]             active_seed,
   input  logic [17:0]             pending_seed,
+  input  logic [7:0]              active_index,
+  input  logic [7:0]              pending_index,
   input  logic                    use_pending,
 
   output logic [2*SOSF_LEN-1:0]   expect_negative,
@@ -32,29 +34,25 @@ module sosf_coefficients
     return {y[0] ^ y[5] ^ y[7] ^ y[10], y[17:1]};
   endfunction
 
-  function automatic logic [8:0] step_sosf(input logic [8:0] s);
-    return {s[0] ^ s[4], s[8:1]};
-  endfunction
-
   logic [17:0] target_seed;
   logic [17:0] computed_seed;
+  logic [7:0]  target_index;
+  logic [7:0]  computed_index;
   logic        computed_valid;
   logic        busy;
   logic [7:0]  pair_count;
   logic [17:0] gold_x;
   logic [17:0] gold_y;
-  logic [8:0]  sosf_state;
 
   assign target_seed = use_pending ? pending_seed : active_seed;
-  assign restart = ~computed_valid | (target_seed != computed_seed);
+  assign target_index = use_pending ? pending_index : active_index;
+  assign restart = ~computed_valid | (target_seed != computed_seed) | (target_index != computed_index);
 
   // two coefficients a cycle
   logic [17:0] gold_x_next;
   logic [17:0] gold_y_next;
   logic [17:0] gold_x_last;
   logic [17:0] gold_y_last;
-  logic [8:0]  sosf_next;
-  logic [8:0]  sosf_last;
   logic [1:0]  even_coefficient;
   logic [1:0]  odd_coefficient;
 
@@ -63,10 +61,10 @@ module sosf_coefficients
     gold_y_next = step_y(gold_y);
     gold_x_last = step_x(gold_x_next);
     gold_y_last = step_y(gold_y_next);
-    sosf_next = step_sosf(sosf_state);
-    sosf_last = step_sosf(sosf_next);
-    even_coefficient = {sosf_state[0], 1'b0} + gold_rotation(gold_x, gold_y);
-    odd_coefficient = {sosf_next[0], 1'b1} + gold_rotation(gold_x_next, gold_y_next);
+    even_coefficient = {sosf_negative(computed_index, {pair_count, 1'b0}), 1'b0}
+                     + gold_rotation(gold_x, gold_y);
+    odd_coefficient = {sosf_negative(computed_index, {pair_count, 1'b1}), 1'b0}
+                    + gold_rotation(gold_x_next, gold_y_next);
   end
 
   // generator
@@ -97,13 +95,12 @@ module sosf_coefficients
   always_ff @(posedge generator_clk) begin
     if (restart) begin
       computed_seed <= target_seed;
+      computed_index <= target_index;
       gold_x <= target_seed;
       gold_y <= 18'h3FFFF;
-      sosf_state <= 9'h1FF;
     end else begin
       gold_x <= gold_x_last;
       gold_y <= gold_y_last;
-      sosf_state <= sosf_last;
     end
   end
 

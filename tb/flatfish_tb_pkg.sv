@@ -24,6 +24,7 @@ package flatfish_tb_pkg;
   localparam logic [11:0] REG_MODCOD = 12'h02C;
   localparam logic [11:0] REG_LOOP = 12'h030;
   localparam logic [11:0] REG_SUM_SHIFT = 12'h034;
+  localparam logic [11:0] REG_SOSF_INDEX = 12'h038;
   localparam logic [11:0] REG_EQ_TAP0 = 12'h040;
   localparam logic [11:0] REG_HIST_ADDR = 12'h080;
   localparam logic [11:0] REG_HIST_DATA_I = 12'h088;
@@ -60,7 +61,7 @@ package flatfish_tb_pkg;
     case (word)
       REG_ID, REG_CONTROL, REG_STATUS, REG_STICKY, REG_HEADER_LEN, REG_PERIODS, REG_DATA_LEN,
       REG_SYNC_THRESHOLD, REG_SYNC_MISS_LIMIT, REG_REF_SEED, REG_PAYLOAD_SEED, REG_MODCOD,
-      REG_LOOP, REG_SUM_SHIFT, REG_HIST_ADDR, REG_HIST_DATA_I, REG_HIST_DATA_Q,
+      REG_LOOP, REG_SUM_SHIFT, REG_SOSF_INDEX, REG_HIST_ADDR, REG_HIST_DATA_I, REG_HIST_DATA_Q,
       REG_SUPERFRAMES, REG_FREQ: return 1'b1;
       default: return 1'b0;
     endcase
@@ -82,6 +83,7 @@ package flatfish_tb_pkg;
       REG_MODCOD: return 32'h0000_0F07;
       REG_LOOP: return 32'h0000_1F0F;
       REG_SUM_SHIFT: return 32'h0000_000F;
+      REG_SOSF_INDEX: return 32'h0000_00FF;
       REG_HIST_ADDR: return 32'h0000_37FF;
       default: return 32'h0;
     endcase
@@ -102,6 +104,7 @@ package flatfish_tb_pkg;
       REG_MODCOD: return 32'h0000_0400;
       REG_LOOP: return 32'h0000_0C06;
       REG_SUM_SHIFT: return 32'd3;
+      REG_SOSF_INDEX: return 32'd0;
       REG_EQ_TAP0: return 32'h0000_0400;
       default: return 32'h0;
     endcase
