@@ -82,7 +82,10 @@
       "+test=wrap",
       "+test=ambiguity",
       "+test=history",
-      "+test=registers"
+      "+test=registers",
+      "+test=scrambler",
+      "+test=sosf",
+      "+test=sosf_index"
     ]
   },
   "spec": "doc/specification.rst",

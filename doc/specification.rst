@@ -20,23 +20,27 @@ D of at least 17 * DT + 8 lets every field's dump end before the next field star
 Scramblers
 ^^^^^^^^^^
 
-Both scramblers use the standard's Gold-sequence generator, with two 18-bit registers x and y. At the superframe start x is loaded with the seed and y with all ones. For each symbol the scrambler covers, the rotation R (0 to 3) is formed and then both registers advance:
+Both scramblers use the Gold-sequence generator of EN 302 307-1, clause 5.5.4, with two 18-bit registers x and y. At the superframe start x is loaded with the seed and y with all ones. For each symbol the scrambler covers, the rotation R (0 to 3) is formed and then both registers advance:
 
 ::
 
   z   = x[0] ^ y[0]
   zq  = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11]
-        ^ y[12] ^ y[13] ^ y[14] ^ y[15] ^ y[16] ^ y[17]
+        ^ y[12] ^ y[13] ^ y[14] ^ y[15]
   R   = 2 * zq + z
   x   = {x[0] ^ x[7], x[17:1]}
   y   = {y[0] ^ y[5] ^ y[7] ^ y[10], y[17:1]}
+
+z is the Gold bit of the present symbol, and zq is the Gold bit of the symbol 131,072 positions later, expressed in the present register state.
 
 The reference scrambler (REF_SEED) covers the SOSF and every pilot symbol, in stream order. The payload scrambler (PAYLOAD_SEED) covers the header symbols after the SOSF and every data symbol. A transmitted symbol is its constellation point rotated by R quarter turns.
 
 SOSF pattern
 ^^^^^^^^^^^^
 
-The SOSF is pi/2-BPSK of 270 bits b_k from a 9-bit LFSR s that starts at 0x1FF. For each k, b_k = s[0] and then s = {s[0] ^ s[4], s[8:1]}. Symbol k has the quadrant p_k = (2 * b_k + (k mod 2)) mod 4, meaning the point at 45 + 90 * p_k degrees, and is then rotated by the reference rotation R_k. Its expected quadrant is c_k = (p_k + R_k) mod 4.
+The SOSF is built from Walsh-Hadamard sequences as EN 302 307-2, Annex E defines it, with the SOSF index i of the carrier in SOSF_INDEX. Symbols k = 0 to 255 take entry (i, k) of the 256-point matrix. The 14 padding symbols k = 256 to 269 take entry (i mod 16, k - 255) of the 16-point matrix, which leaves out its first and last columns. The matrices follow Sylvester's construction (H1 = [1], H2n = [[Hn, Hn], [Hn, -Hn]]), so entry (r, c) is -1 when r AND c has odd parity and +1 otherwise.
+
+An entry of +1 is sent as (1+j)/sqrt 2 and an entry of -1 as its negation, so symbol k has the quadrant p_k = 0 or 2, meaning the point at 45 + 90 * p_k degrees. It is then rotated by the reference rotation R_k, and its expected quadrant is c_k = (p_k + R_k) mod 4.
 
 Superframe sync
 ---------------
@@ -49,9 +53,9 @@ Every received symbol gives a sign pair sI = +1 if sym_i >= 0 else -1, and sQ li
   CQ = sum_k (sQ_k * eI_k - sI_k * eQ_k)
   metric = |CI| + |CQ|
 
-While unlocked, the first symbol whose metric reaches SYNC_THRESHOLD is taken as SOSF symbol 269. Sync is then locked and the frame timer counts from there. While locked, the metric is checked only at SOSF symbol 269 of each superframe. A check below the threshold counts a miss, and a check that passes clears the count. When the count reaches SYNC_MISS_LIMIT, sync unlocks, sets STICKY.LOCK_LOST and searches again from the next symbol. Positions before the 270th symbol after reset, or after an unlocked COMMIT that changes REF_SEED, are not searched. A change of REF_SEED applied while locked does not restart that count. A pending COMMIT that is loaded when sync unlocks counts as an unlocked COMMIT, so a change of REF_SEED restarts the 270-symbol count.
+While unlocked, the first symbol whose metric reaches SYNC_THRESHOLD is taken as SOSF symbol 269. Sync is then locked and the frame timer counts from there. While locked, the metric is checked only at SOSF symbol 269 of each superframe. A check below the threshold counts a miss, and a check that passes clears the count. When the count reaches SYNC_MISS_LIMIT, sync unlocks, sets STICKY.LOCK_LOST and searches again from the next symbol. Positions before the 270th symbol after reset, or after an unlocked COMMIT that changes REF_SEED or SOSF_INDEX, are not searched. A change of either applied while locked does not restart that count. A pending COMMIT that is loaded when sync unlocks counts as an unlocked COMMIT, so a change of REF_SEED or SOSF_INDEX restarts the 270-symbol count.
 
-The coefficients c_k depend on REF_SEED. They are recomputed after every shadow load that changes REF_SEED, two per cycle, and a change while locked is computed ahead from the pending value so that the check of the next superframe uses the new seed.
+The coefficients c_k depend on REF_SEED and SOSF_INDEX. They are recomputed after every shadow load that changes either, two per cycle, and a change while locked is computed ahead from the pending values so that the check of the next superframe uses the new ones.
 
 Forwarding
 ^^^^^^^^^^
