@@ -28,6 +28,7 @@ RESTART_FLAG = 0x8000
 HISTORY_READ_CYCLES = 64
 
 LLR_SEPARATOR = "E" * 10
+CYCLE_SEPARATOR = "E" * 8
 EST_SEPARATOR = "E" * 17
 
 CASE_FORMAT = dict(header_len=720, periods=4, data_len=400)
@@ -198,6 +199,10 @@ class Case:
             lines.append(text)
         return lines
 
+    def llr_cycle_lines(self, core):
+        # cycle at which the data symbol of each LLR word was driven, line for line with llr_lines
+        return [f"{int(self.cycle_of[symbol.index]):08X}" for symbol in core.demod.data]
+
     def est_lines(self, core):
         lines = []
         for count, _, words in core.reports:
@@ -238,12 +243,15 @@ class Case:
 
         # one segment per core reset
         llr = []
+        llr_cycles = []
         est = []
         for number, core in enumerate(cores):
             if number:
                 llr.append(LLR_SEPARATOR)
+                llr_cycles.append(CYCLE_SEPARATOR)
                 est.append(EST_SEPARATOR)
             llr += self.llr_lines(core)
+            llr_cycles += self.llr_cycle_lines(core)
             est += self.est_lines(core)
         writes = sorted(self.writes, key=lambda write: write[0])
         files = {
@@ -252,6 +260,7 @@ class Case:
             "events.hex": [f"{c:08X}{code:02X}{arg:06X}" for c, code, arg in sorted(self.events)] + ["F" * 16],
             "llr.hex": llr + ["F" * 10],
             "est.hex": est + ["F" * 17],
+            "llr_cycles.hex": llr_cycles + ["F" * 8],
             "meta.hex": [f"{STIMULUS_START:08X}", f"{self.run_on:08X}", f"{self.flags:08X}"]
                         + [f"{value:08X}" for value in end_status(cores[-1])] + ["F" * 8],
         }

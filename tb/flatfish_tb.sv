@@ -12,6 +12,7 @@ module flatfish_tb;
   localparam int HIST_DEPTH = 4096;
   localparam int AXI_TIMEOUT = 256;
   localparam int ERROR_LIMIT = 10;
+  localparam int LLR_LATENCY = 44;
 
   // clocks
   // Both clocks change in one process, cfg_clk first, so that every cfg_clk rising edge falls in the same
@@ -219,6 +220,7 @@ module flatfish_tb;
   logic [27:0] symbol_mem [0:SYMBOL_DEPTH-1];
   logic [39:0] llr_mem [0:LLR_DEPTH-1];
   logic [67:0] est_mem [0:EST_DEPTH-1];
+  logic [31:0] llr_cycle_mem [0:LLR_DEPTH-1];
   logic [79:0] regs_mem [0:REGS_DEPTH-1];
   logic [63:0] event_mem [0:EVENT_DEPTH-1];
   logic [63:0] hist_mem [0:HIST_DEPTH-1];
@@ -274,6 +276,24 @@ module flatfish_tb;
       $display("ERROR: a file of %s has no end marker or is too long for the testbench", folder);
       $display("BENCH FAIL");
       $finish;
+    end
+
+    // driving cycle of the data symbol of every llr.hex line
+    if (!file_exists({folder, "llr_cycles.hex"})) begin
+      $display("ERROR: %sllr_cycles.hex cannot be read", folder);
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    $readmemh({folder, "llr_cycles.hex"}, llr_cycle_mem);
+    for (int unsigned i = 0; i <= llr_total; i++) begin
+      if ((llr_mem[i] === LLR_SEPARATOR) != (llr_cycle_mem[i] === CYCLE_SEPARATOR)
+          || (i == llr_total) != (llr_cycle_mem[i] === {32{1'b1}})) begin
+        $display("ERROR: line %0d of %sllr_cycles.hex does not match llr.hex", i, folder);
+        $display("BENCH FAIL");
+        $finish;
+        return;
+      end
     end
 
     if (file_exists({folder, "hist.hex"})) begin
@@ -433,6 +453,34 @@ module flatfish_tb;
     end
   endfunction
 
+  // LLR latency
+  // A word is due once its data symbol has been driven and the credit that it takes has reached the design.
+  // Credits are taken in order, the 64 of a reset first, so the queue holds the cycle each credit arrived.
+  int unsigned credit_arrivals [$];
+  bit credits_refilled = 1'b0;
+  int unsigned latency_worst = 0;
+  int unsigned overdue_line = 0;
+  bit overdue_reported = 1'b0;
+
+  function automatic bit llr_due(input int unsigned line, output int unsigned due);
+    due = llr_cycle_mem[line];
+    if (credit_arrivals.size() == 0) return 1'b0;
+    if (credit_arrivals[0] > due) due = credit_arrivals[0];
+    return 1'b1;
+  endfunction
+
+  function automatic void llr_latency_check(input int unsigned line);
+    int unsigned due;
+    int unsigned latency = 0;
+    if (llr_due(line, due) && cycle > due) latency = cycle - due;
+    if (credit_arrivals.size() != 0) void'(credit_arrivals.pop_front());
+    if (latency > latency_worst) latency_worst = latency;
+    if (latency > LLR_LATENCY && !(overdue_reported && overdue_line == line)) begin
+      fail($sformatf("LLR word of the data symbol driven at cycle %0d (llr.hex line %0d) left %0d cycles after due",
+                     llr_cycle_mem[line], line, latency));
+    end
+  endfunction
+
   function automatic void llr_receive(logic [39:0] word);
     llr_received++;
     if (word[39]) begin
@@ -457,6 +505,7 @@ module flatfish_tb;
         fail($sformatf("LLR word %0d is %h, expected %h (llr.hex line %0d)", llr_received - 1, word,
                        llr_mem[llr_position], llr_position));
       end
+      llr_latency_check(llr_position);
       llr_position++;
     end
   endfunction
@@ -472,6 +521,29 @@ module flatfish_tb;
       end else if (case_loaded) begin
         llr_check_word({llr_sof, llr_bits, llr_data});
         llr_receive({llr_sof, llr_bits, llr_data});
+      end
+    end
+  end
+
+  // a word that is overdue and still missing fails at once, except where the stream may be cut
+  always @(posedge core_clk) begin
+    int unsigned due;
+    if (!core_rst_n || core_since_rise < 4) begin
+      credit_arrivals.delete();
+      credits_refilled = 1'b0;
+    end else begin
+      if (!credits_refilled) begin
+        repeat (LLR_CREDITS) credit_arrivals.push_back(cycle);
+        credits_refilled = 1'b1;
+      end
+      if (llr_credit) credit_arrivals.push_back(cycle);
+      if (running && case_loaded && !finished && !llr_may_cut && !llr_valid && llr_position < llr_segment_end
+          && llr_due(llr_position, due) && cycle > due + LLR_LATENCY
+          && !(overdue_reported && overdue_line == llr_position)) begin
+        overdue_line = llr_position;
+        overdue_reported = 1'b1;
+        fail($sformatf("no LLR word for the data symbol driven at cycle %0d (llr.hex line %0d) %0d cycles after due",
+                       llr_cycle_mem[llr_position], llr_position, cycle - due));
       end
     end
   end
@@ -1451,6 +1523,7 @@ module flatfish_tb;
       $display("commits %0d (%0d pending while locked, %0d of them cancelled by a cfg reset), history reads %0d",
                commits, commits_pending, commits_cancelled, history_reads);
       if (history_restarts != 0) $display("history reads restarted %0d", history_restarts);
+      $display("LLR latency at most %0d cycles, limit %0d", latency_worst, LLR_LATENCY);
     end
     if (total == 0 && case_loaded) begin
       $display("FIGURE symbols %0d", symbols_accepted);

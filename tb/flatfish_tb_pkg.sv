@@ -46,6 +46,7 @@ package flatfish_tb_pkg;
   // case file markers
   localparam logic [39:0] LLR_SEPARATOR = {10{4'hE}};
   localparam logic [39:0] LLR_END = {10{4'hF}};
+  localparam logic [31:0] CYCLE_SEPARATOR = {8{4'hE}};
   localparam logic [67:0] EST_SEPARATOR = {17{4'hE}};
   localparam logic [67:0] EST_END = {17{4'hF}};
 
