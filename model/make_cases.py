@@ -748,10 +748,53 @@ def case_history():
     return case, [core]
 
 
+# a pause of each length in data, in a pilot field and in a header, then an end among data symbols and a
+# core reset
+PAUSE_LENGTHS = (1, 7, 8, 9, 50, 2000)
+
+
+def case_pauses():
+    settings = base_settings(header_len=544, periods=8, data_len=144, ref_seed=0x31F0D, payload_seed=0x1A2B3,
+                             modulation=model.PSK8, llr_shift=8)
+    link = ch.Channel(taps={0: (1.0, 0.12j)}, phase_deg=-20.0, frequency=1e-6, noise=12.0)
+    settings = settings.with_changes(eq_taps=ch.equalizer_taps((1.0, 0.12j)))
+    layout = model.layout_of(settings)
+    first_data = settings.header_len + model.FIELD_LEN
+    tail = first_data + 80
+    quiet = 300
+    width = 8
+    case = Case("pauses", settings, 4, link, seed=1313, tail=tail, run_on=quiet + width + 700)
+
+    def start(superframe):
+        return case.lead_in + superframe * layout.length
+
+    # superframe 1 pauses among data, superframe 2 in pilot fields, superframes 2 and 3 in headers
+    data = (100, 72, 36, 120, 6, 143)
+    chips = (30, 0, 3, 0, 5, 0)
+    headers = ((2, 271), (3, 100), (3, 543), (2, 0), (3, 2), (2, 400))
+    for number, length in enumerate(PAUSE_LENGTHS):
+        case.pause(start(1) + settings.header_len + number * layout.period_len + model.FIELD_LEN
+                   + data[number], length)
+        case.pause(start(2) + settings.header_len + (number + 1) * layout.period_len + chips[number], length)
+        superframe, position = headers[number]
+        case.pause(start(superframe) + position, length)
+    case.generate()
+    assert len(case.re) == start(4) + tail
+
+    fall = case.end_cycle + quiet
+    case.event(fall, 1, width)
+    core = case.run_model()
+    idle = case.run_model(start=len(case.re))
+    case.notes.append(f"pauses of {list(PAUSE_LENGTHS)} cycles among data, in pilot fields and in headers, the "
+                      f"stream ends after data symbol 80 of a period and core_rst_n is low at cycle {fall}")
+    return case, [core, idle]
+
+
 CASES = {
     "workload": case_workload,
     "multitap": case_multitap,
     "core_reset": case_core_reset,
+    "pauses": case_pauses,
     "cfg_reset": case_cfg_reset,
     "credits": case_credits,
     "commit_buffer": case_commit_buffer,
