@@ -73,6 +73,7 @@
       "+test=workload",
       "+test=multitap",
       "+test=core_reset",
+      "+test=history_reset",
       "+test=pauses",
       "+test=cfg_reset",
       "+test=credits",

@@ -748,6 +748,52 @@ def case_history():
     return case, [core]
 
 
+# history reads around core resets: one written while the core is in reset, one for every fall of core_rst_n
+# from 0 to 24 cycles after the write is accepted and every reset width from 4 to 8, and two that have ended
+# when the reset comes
+HISTORY_RESET_SPACING = 250
+
+
+def case_history_reset():
+    settings = base_settings(header_len=544, periods=8, data_len=144, ref_seed=0x2C0F1, payload_seed=0x0B0B5,
+                             modulation=model.QPSK, llr_shift=10)
+    link_taps = {0: (1.0, 0.15j), 13: (0.4, -0.1), 34: (-0.3j,), 58: (0.25 * np.exp(1j), 0.1)}
+    link = ch.Channel(taps=link_taps, phase_deg=20.0, noise=12.0)
+    plan = [(6, 16)]
+    plan += [(7, offset << 8 | width) for offset in range(25) for width in range(4, 9)]
+    plan += [(8, 4), (8, 8)]
+    settle = 1000
+
+    # the stream stops 300 symbols into a header, so no data symbol waits in the demodulator
+    case = Case("history_reset", settings, 3, link, seed=1212, run_on=settle + len(plan) * HISTORY_RESET_SPACING)
+    case.generate()
+    core = case.run_model()
+    assert core.fields_done == model.HISTORY_SLOTS and core.locked
+
+    # each read expects another value than the one before, so that a stale word shows
+    rng = np.random.default_rng(1213)
+    lines = []
+    previous = None
+    for number, (code, argument) in enumerate(plan):
+        while True:
+            slice_index = int(rng.integers(0, model.SLICES))
+            slot = int(rng.integers(0, model.HISTORY_SLOTS))
+            word = int(rng.integers(0, model.SLICE_WORDS))
+            re, im, _ = core.history_value(slice_index, slot, word, len(case.re))
+            if (re, im) != previous:
+                break
+        previous = (re, im)
+        case.event(case.end_cycle + settle + number * HISTORY_RESET_SPACING, code, argument)
+        line = slice_index << 62 | slot << 58 | word << 51 | (im & 0x7FFFF) << 19 | (re & 0x7FFFF)
+        lines.append(f"{line:016X}")
+    case.hist = lines
+
+    # the core leaves every reset unlocked and with no stream, so each later segment is empty
+    idle = case.run_model(start=len(case.re))
+    case.notes.append(f"{len(plan)} history reads, each with a core reset, from cycle {case.end_cycle + settle}")
+    return case, [core] + [idle] * len(plan)
+
+
 # a pause of each length in data, in a pilot field and in a header, then an end among data symbols and a
 # core reset
 PAUSE_LENGTHS = (1, 7, 8, 9, 50, 2000)
@@ -794,6 +840,7 @@ CASES = {
     "workload": case_workload,
     "multitap": case_multitap,
     "core_reset": case_core_reset,
+    "history_reset": case_history_reset,
     "pauses": case_pauses,
     "cfg_reset": case_cfg_reset,
     "credits": case_credits,

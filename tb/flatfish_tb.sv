@@ -13,6 +13,7 @@ module flatfish_tb;
   localparam int AXI_TIMEOUT = 256;
   localparam int ERROR_LIMIT = 10;
   localparam int LLR_LATENCY = 44;
+  localparam int HISTORY_RESET_POLLS = 2000;
 
   // clocks
   // Both clocks change in one process, cfg_clk first, so that every cfg_clk rising edge falls in the same
@@ -921,6 +922,11 @@ module flatfish_tb;
           fail($sformatf("STICKY bit %0d not set at cycle %0d (STICKY %h)", argument, at, value));
         end
       end
+      8'd6, 8'd7, 8'd8: begin
+        int unsigned turn = history_turn(index);
+        while (history_open != 0 || history_reads < turn) @(cfg_tick);
+        history_across_reset(line[31:24], argument);
+      end
       default: fail($sformatf("events.hex line %0d has unknown code %0d", index, line[31:24]));
     endcase
     events_done++;
@@ -961,6 +967,103 @@ module flatfish_tb;
                        address[6:0], value_i, value_q, 32'(signed'(expected[18:0])), 32'(signed'(expected[37:19]))));
       end
     end
+    history_open--;
+  endtask
+
+  // history reads that meet a core reset, answered by the next line of hist.hex
+  task automatic history_result(input int unsigned index, input logic [31:0] address, input string situation);
+    logic [63:0] expected = hist_mem[index];
+    logic [31:0] value_i;
+    logic [31:0] value_q;
+    bit seen;
+    wait_for_bit(REG_STATUS, STATUS_HIST_DONE, 1'b1, HISTORY_RESET_POLLS, seen);
+    if (!seen) begin
+      fail($sformatf("HIST_DONE still clear after %0d STATUS reads, HIST_ADDR %h %s", HISTORY_RESET_POLLS, address,
+                     situation));
+      return;
+    end
+    read(REG_HIST_DATA_I, value_i);
+    read(REG_HIST_DATA_Q, value_q);
+    if (value_i !== 32'(signed'(expected[18:0])) || value_q !== 32'(signed'(expected[37:19]))) begin
+      fail($sformatf("history slice %0d slot %0d word %0d reads %h %h, expected %h %h (HIST_ADDR %h %s)",
+                     address[13:12], address[10:7], address[6:0], value_i, value_q, 32'(signed'(expected[18:0])),
+                     32'(signed'(expected[37:19])), address, situation));
+    end
+  endtask
+
+  // These events run one at a time in the order of events.hex. They wait for their turn outside the task,
+  // because Verilator gave calls that waited in it together the locals of the latest call.
+  function automatic int unsigned history_turn(input int event_index);
+    int unsigned turn = 0;
+    for (int e = 0; e < event_index; e++) begin
+      if (event_mem[e][31:24] inside {8'd6, 8'd7, 8'd8}) turn++;
+    end
+    return turn;
+  endfunction
+
+  task automatic history_across_reset(input logic [7:0] code, input int unsigned argument);
+    int unsigned index;
+    logic [63:0] expected;
+    logic [31:0] address;
+    bit completed;
+    int unsigned offset = argument[15:8];
+    int unsigned length = argument[7:0];
+
+    history_open++;
+    index = history_reads++;
+    if (index >= hist_total) begin
+      fail($sformatf("hist.hex has no line for history read %0d", index));
+      history_open--;
+      return;
+    end
+    expected = hist_mem[index];
+    address = 32'({expected[63:62], 1'b0, expected[61:58], expected[57:51]});
+
+    case (code)
+      // written while the core logic is in reset, from the fourth edge after core_rst_n falls
+      8'd6: begin
+        @(core_tick);
+        core_rst_n <= 1'b0;
+        core_reset_count++;
+        repeat (8) @(core_tick);
+        reg_write(REG_HIST_ADDR, address, 4'hF, completed);
+        if (!completed) fail("HIST_ADDR write during a core reset did not complete");
+        repeat (argument) @(core_tick);
+        core_rst_n <= 1'b1;
+        core_reset_released();
+        history_result(index, address, "written during a core reset");
+      end
+
+      // core_rst_n falls offset cycles after the edge that accepts the write
+      8'd7: begin
+        fork
+          reg_write(REG_HIST_ADDR, address, 4'hF, completed);
+          begin
+            int unsigned waited = 0;
+            do begin
+              @(cfg_tick);
+              waited++;
+            end while (!(awready_seen && wready_seen) && waited < AXI_TIMEOUT);
+            repeat (offset) @(core_tick);
+            core_reset_pulse(length);
+          end
+        join
+        if (!completed) fail("HIST_ADDR write before a core reset did not complete");
+        history_result(index, address, $sformatf("written %0d cycles before a core reset of %0d cycles", offset,
+                                                 length));
+      end
+
+      // the read has ended when the reset comes
+      8'd8: begin
+        reg_write(REG_HIST_ADDR, address, 4'hF, completed);
+        if (!completed) fail("HIST_ADDR write did not complete");
+        history_result(index, address, "written before a core reset");
+        @(core_tick);
+        core_reset_pulse(length);
+        history_result(index, address, $sformatf("written before a core reset of %0d cycles, read again after it",
+                                                 length));
+      end
+    endcase
     history_open--;
   endtask
 
