@@ -28,6 +28,7 @@ RESTART_FLAG = 0x8000
 HISTORY_READ_CYCLES = 64
 
 LLR_SEPARATOR = "E" * 10
+CYCLE_SEPARATOR = "E" * 8
 EST_SEPARATOR = "E" * 17
 
 CASE_FORMAT = dict(header_len=720, periods=4, data_len=400)
@@ -198,6 +199,10 @@ class Case:
             lines.append(text)
         return lines
 
+    def llr_cycle_lines(self, core):
+        # cycle at which the data symbol of each LLR word was driven, line for line with llr_lines
+        return [f"{int(self.cycle_of[symbol.index]):08X}" for symbol in core.demod.data]
+
     def est_lines(self, core):
         lines = []
         for count, _, words in core.reports:
@@ -238,12 +243,15 @@ class Case:
 
         # one segment per core reset
         llr = []
+        llr_cycles = []
         est = []
         for number, core in enumerate(cores):
             if number:
                 llr.append(LLR_SEPARATOR)
+                llr_cycles.append(CYCLE_SEPARATOR)
                 est.append(EST_SEPARATOR)
             llr += self.llr_lines(core)
+            llr_cycles += self.llr_cycle_lines(core)
             est += self.est_lines(core)
         writes = sorted(self.writes, key=lambda write: write[0])
         files = {
@@ -252,6 +260,7 @@ class Case:
             "events.hex": [f"{c:08X}{code:02X}{arg:06X}" for c, code, arg in sorted(self.events)] + ["F" * 16],
             "llr.hex": llr + ["F" * 10],
             "est.hex": est + ["F" * 17],
+            "llr_cycles.hex": llr_cycles + ["F" * 8],
             "meta.hex": [f"{STIMULUS_START:08X}", f"{self.run_on:08X}", f"{self.flags:08X}"]
                         + [f"{value:08X}" for value in end_status(cores[-1])] + ["F" * 8],
         }
@@ -839,10 +848,100 @@ def case_ramp():
     return case, [core]
 
 
+# history reads around core resets: one written while the core is in reset, one for every fall of core_rst_n
+# from 0 to 24 cycles after the write is accepted and every reset width from 4 to 8, and two that have ended
+# when the reset comes
+HISTORY_RESET_SPACING = 250
+
+
+def case_history_reset():
+    settings = base_settings(header_len=544, periods=8, data_len=144, ref_seed=0x2C0F1, payload_seed=0x0B0B5,
+                             modulation=model.QPSK, llr_shift=10)
+    link_taps = {0: (1.0, 0.15j), 13: (0.4, -0.1), 34: (-0.3j,), 58: (0.25 * np.exp(1j), 0.1)}
+    link = ch.Channel(taps=link_taps, phase_deg=20.0, noise=12.0)
+    plan = [(6, 16)]
+    plan += [(7, offset << 8 | width) for offset in range(25) for width in range(4, 9)]
+    plan += [(8, 4), (8, 8)]
+    settle = 1000
+
+    # the stream stops 300 symbols into a header, so no data symbol waits in the demodulator
+    case = Case("history_reset", settings, 3, link, seed=1212, run_on=settle + len(plan) * HISTORY_RESET_SPACING)
+    case.generate()
+    core = case.run_model()
+    assert core.fields_done == model.HISTORY_SLOTS and core.locked
+
+    # each read expects another value than the one before, so that a stale word shows
+    rng = np.random.default_rng(1213)
+    lines = []
+    previous = None
+    for number, (code, argument) in enumerate(plan):
+        while True:
+            slice_index = int(rng.integers(0, model.SLICES))
+            slot = int(rng.integers(0, model.HISTORY_SLOTS))
+            word = int(rng.integers(0, model.SLICE_WORDS))
+            re, im, _ = core.history_value(slice_index, slot, word, len(case.re))
+            if (re, im) != previous:
+                break
+        previous = (re, im)
+        case.event(case.end_cycle + settle + number * HISTORY_RESET_SPACING, code, argument)
+        line = slice_index << 62 | slot << 58 | word << 51 | (im & 0x7FFFF) << 19 | (re & 0x7FFFF)
+        lines.append(f"{line:016X}")
+    case.hist = lines
+
+    # the core leaves every reset unlocked and with no stream, so each later segment is empty
+    idle = case.run_model(start=len(case.re))
+    case.notes.append(f"{len(plan)} history reads, each with a core reset, from cycle {case.end_cycle + settle}")
+    return case, [core] + [idle] * len(plan)
+
+
+# a pause of each length in data, in a pilot field and in a header, then an end among data symbols and a
+# core reset
+PAUSE_LENGTHS = (1, 7, 8, 9, 50, 2000)
+
+
+def case_pauses():
+    settings = base_settings(header_len=544, periods=8, data_len=144, ref_seed=0x31F0D, payload_seed=0x1A2B3,
+                             modulation=model.PSK8, llr_shift=8)
+    link = ch.Channel(taps={0: (1.0, 0.12j)}, phase_deg=-20.0, frequency=1e-6, noise=12.0)
+    settings = settings.with_changes(eq_taps=ch.equalizer_taps((1.0, 0.12j)))
+    layout = model.layout_of(settings)
+    first_data = settings.header_len + model.FIELD_LEN
+    tail = first_data + 80
+    quiet = 300
+    width = 8
+    case = Case("pauses", settings, 4, link, seed=1313, tail=tail, run_on=quiet + width + 700)
+
+    def start(superframe):
+        return case.lead_in + superframe * layout.length
+
+    # superframe 1 pauses among data, superframe 2 in pilot fields, superframes 2 and 3 in headers
+    data = (100, 72, 36, 120, 6, 143)
+    chips = (30, 0, 3, 0, 5, 0)
+    headers = ((2, 271), (3, 100), (3, 543), (2, 0), (3, 2), (2, 400))
+    for number, length in enumerate(PAUSE_LENGTHS):
+        case.pause(start(1) + settings.header_len + number * layout.period_len + model.FIELD_LEN
+                   + data[number], length)
+        case.pause(start(2) + settings.header_len + (number + 1) * layout.period_len + chips[number], length)
+        superframe, position = headers[number]
+        case.pause(start(superframe) + position, length)
+    case.generate()
+    assert len(case.re) == start(4) + tail
+
+    fall = case.end_cycle + quiet
+    case.event(fall, 1, width)
+    core = case.run_model()
+    idle = case.run_model(start=len(case.re))
+    case.notes.append(f"pauses of {list(PAUSE_LENGTHS)} cycles among data, in pilot fields and in headers, the "
+                      f"stream ends after data symbol 80 of a period and core_rst_n is low at cycle {fall}")
+    return case, [core, idle]
+
+
 CASES = {
     "workload": case_workload,
     "multitap": case_multitap,
     "core_reset": case_core_reset,
+    "history_reset": case_history_reset,
+    "pauses": case_pauses,
     "cfg_reset": case_cfg_reset,
     "credits": case_credits,
     "format_change": case_format_change,

@@ -12,6 +12,8 @@ module flatfish_tb;
   localparam int HIST_DEPTH = 4096;
   localparam int AXI_TIMEOUT = 256;
   localparam int ERROR_LIMIT = 10;
+  localparam int LLR_LATENCY = 44;
+  localparam int HISTORY_RESET_POLLS = 2000;
 
   // clocks
   // Both clocks change in one process, cfg_clk first, so that every cfg_clk rising edge falls in the same
@@ -219,6 +221,7 @@ module flatfish_tb;
   logic [27:0] symbol_mem [0:SYMBOL_DEPTH-1];
   logic [39:0] llr_mem [0:LLR_DEPTH-1];
   logic [67:0] est_mem [0:EST_DEPTH-1];
+  logic [31:0] llr_cycle_mem [0:LLR_DEPTH-1];
   logic [79:0] regs_mem [0:REGS_DEPTH-1];
   logic [63:0] event_mem [0:EVENT_DEPTH-1];
   logic [63:0] hist_mem [0:HIST_DEPTH-1];
@@ -274,6 +277,24 @@ module flatfish_tb;
       $display("ERROR: a file of %s has no end marker or is too long for the testbench", folder);
       $display("BENCH FAIL");
       $finish;
+    end
+
+    // driving cycle of the data symbol of every llr.hex line
+    if (!file_exists({folder, "llr_cycles.hex"})) begin
+      $display("ERROR: %sllr_cycles.hex cannot be read", folder);
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    $readmemh({folder, "llr_cycles.hex"}, llr_cycle_mem);
+    for (int unsigned i = 0; i <= llr_total; i++) begin
+      if ((llr_mem[i] === LLR_SEPARATOR) != (llr_cycle_mem[i] === CYCLE_SEPARATOR)
+          || (i == llr_total) != (llr_cycle_mem[i] === {32{1'b1}})) begin
+        $display("ERROR: line %0d of %sllr_cycles.hex does not match llr.hex", i, folder);
+        $display("BENCH FAIL");
+        $finish;
+        return;
+      end
     end
 
     if (file_exists({folder, "hist.hex"})) begin
@@ -445,6 +466,34 @@ module flatfish_tb;
     end
   endfunction
 
+  // LLR latency
+  // A word is due once its data symbol has been driven and the credit that it takes has reached the design.
+  // Credits are taken in order, the 64 of a reset first, so the queue holds the cycle each credit arrived.
+  int unsigned credit_arrivals [$];
+  bit credits_refilled = 1'b0;
+  int unsigned latency_worst = 0;
+  int unsigned overdue_line = 0;
+  bit overdue_reported = 1'b0;
+
+  function automatic bit llr_due(input int unsigned line, output int unsigned due);
+    due = llr_cycle_mem[line];
+    if (credit_arrivals.size() == 0) return 1'b0;
+    if (credit_arrivals[0] > due) due = credit_arrivals[0];
+    return 1'b1;
+  endfunction
+
+  function automatic void llr_latency_check(input int unsigned line);
+    int unsigned due;
+    int unsigned latency = 0;
+    if (llr_due(line, due) && cycle > due) latency = cycle - due;
+    if (credit_arrivals.size() != 0) void'(credit_arrivals.pop_front());
+    if (latency > latency_worst) latency_worst = latency;
+    if (latency > LLR_LATENCY && !(overdue_reported && overdue_line == line)) begin
+      fail($sformatf("LLR word of the data symbol driven at cycle %0d (llr.hex line %0d) left %0d cycles after due",
+                     llr_cycle_mem[line], line, latency));
+    end
+  endfunction
+
   function automatic void llr_receive(logic [39:0] word);
     llr_received++;
     if (word[39]) begin
@@ -469,6 +518,7 @@ module flatfish_tb;
         fail($sformatf("LLR word %0d is %h, expected %h (llr.hex line %0d)", llr_received - 1, word,
                        llr_mem[llr_position], llr_position));
       end
+      llr_latency_check(llr_position);
       llr_position++;
     end
   endfunction
@@ -484,6 +534,29 @@ module flatfish_tb;
       end else if (case_loaded) begin
         llr_check_word({llr_sof, llr_bits, llr_data});
         llr_receive({llr_sof, llr_bits, llr_data});
+      end
+    end
+  end
+
+  // a word that is overdue and still missing fails at once, except where the stream may be cut
+  always @(posedge core_clk) begin
+    int unsigned due;
+    if (!core_rst_n || core_since_rise < 4) begin
+      credit_arrivals.delete();
+      credits_refilled = 1'b0;
+    end else begin
+      if (!credits_refilled) begin
+        repeat (LLR_CREDITS) credit_arrivals.push_back(cycle);
+        credits_refilled = 1'b1;
+      end
+      if (llr_credit) credit_arrivals.push_back(cycle);
+      if (running && case_loaded && !finished && !llr_may_cut && !llr_valid && llr_position < llr_segment_end
+          && llr_due(llr_position, due) && cycle > due + LLR_LATENCY
+          && !(overdue_reported && overdue_line == llr_position)) begin
+        overdue_line = llr_position;
+        overdue_reported = 1'b1;
+        fail($sformatf("no LLR word for the data symbol driven at cycle %0d (llr.hex line %0d) %0d cycles after due",
+                       llr_cycle_mem[llr_position], llr_position, cycle - due));
       end
     end
   end
@@ -863,6 +936,11 @@ module flatfish_tb;
           fail($sformatf("STICKY bit %0d not set at cycle %0d (STICKY %h)", argument, at, value));
         end
       end
+      8'd6, 8'd7, 8'd8: begin
+        int unsigned turn = history_turn(index);
+        while (history_open != 0 || history_reads < turn) @(cfg_tick);
+        history_across_reset(line[31:24], argument);
+      end
       default: fail($sformatf("events.hex line %0d has unknown code %0d", index, line[31:24]));
     endcase
     events_done++;
@@ -903,6 +981,103 @@ module flatfish_tb;
                        address[6:0], value_i, value_q, 32'(signed'(expected[18:0])), 32'(signed'(expected[37:19]))));
       end
     end
+    history_open--;
+  endtask
+
+  // history reads that meet a core reset, answered by the next line of hist.hex
+  task automatic history_result(input int unsigned index, input logic [31:0] address, input string situation);
+    logic [63:0] expected = hist_mem[index];
+    logic [31:0] value_i;
+    logic [31:0] value_q;
+    bit seen;
+    wait_for_bit(REG_STATUS, STATUS_HIST_DONE, 1'b1, HISTORY_RESET_POLLS, seen);
+    if (!seen) begin
+      fail($sformatf("HIST_DONE still clear after %0d STATUS reads, HIST_ADDR %h %s", HISTORY_RESET_POLLS, address,
+                     situation));
+      return;
+    end
+    read(REG_HIST_DATA_I, value_i);
+    read(REG_HIST_DATA_Q, value_q);
+    if (value_i !== 32'(signed'(expected[18:0])) || value_q !== 32'(signed'(expected[37:19]))) begin
+      fail($sformatf("history slice %0d slot %0d word %0d reads %h %h, expected %h %h (HIST_ADDR %h %s)",
+                     address[13:12], address[10:7], address[6:0], value_i, value_q, 32'(signed'(expected[18:0])),
+                     32'(signed'(expected[37:19])), address, situation));
+    end
+  endtask
+
+  // These events run one at a time in the order of events.hex. They wait for their turn outside the task,
+  // because Verilator gave calls that waited in it together the locals of the latest call.
+  function automatic int unsigned history_turn(input int event_index);
+    int unsigned turn = 0;
+    for (int e = 0; e < event_index; e++) begin
+      if (event_mem[e][31:24] inside {8'd6, 8'd7, 8'd8}) turn++;
+    end
+    return turn;
+  endfunction
+
+  task automatic history_across_reset(input logic [7:0] code, input int unsigned argument);
+    int unsigned index;
+    logic [63:0] expected;
+    logic [31:0] address;
+    bit completed;
+    int unsigned offset = argument[15:8];
+    int unsigned length = argument[7:0];
+
+    history_open++;
+    index = history_reads++;
+    if (index >= hist_total) begin
+      fail($sformatf("hist.hex has no line for history read %0d", index));
+      history_open--;
+      return;
+    end
+    expected = hist_mem[index];
+    address = 32'({expected[63:62], 1'b0, expected[61:58], expected[57:51]});
+
+    case (code)
+      // written while the core logic is in reset, from the fourth edge after core_rst_n falls
+      8'd6: begin
+        @(core_tick);
+        core_rst_n <= 1'b0;
+        core_reset_count++;
+        repeat (8) @(core_tick);
+        reg_write(REG_HIST_ADDR, address, 4'hF, completed);
+        if (!completed) fail("HIST_ADDR write during a core reset did not complete");
+        repeat (argument) @(core_tick);
+        core_rst_n <= 1'b1;
+        core_reset_released();
+        history_result(index, address, "written during a core reset");
+      end
+
+      // core_rst_n falls offset cycles after the edge that accepts the write
+      8'd7: begin
+        fork
+          reg_write(REG_HIST_ADDR, address, 4'hF, completed);
+          begin
+            int unsigned waited = 0;
+            do begin
+              @(cfg_tick);
+              waited++;
+            end while (!(awready_seen && wready_seen) && waited < AXI_TIMEOUT);
+            repeat (offset) @(core_tick);
+            core_reset_pulse(length);
+          end
+        join
+        if (!completed) fail("HIST_ADDR write before a core reset did not complete");
+        history_result(index, address, $sformatf("written %0d cycles before a core reset of %0d cycles", offset,
+                                                 length));
+      end
+
+      // the read has ended when the reset comes
+      8'd8: begin
+        reg_write(REG_HIST_ADDR, address, 4'hF, completed);
+        if (!completed) fail("HIST_ADDR write did not complete");
+        history_result(index, address, "written before a core reset");
+        @(core_tick);
+        core_reset_pulse(length);
+        history_result(index, address, $sformatf("written before a core reset of %0d cycles, read again after it",
+                                                 length));
+      end
+    endcase
     history_open--;
   endtask
 
@@ -1494,6 +1669,7 @@ module flatfish_tb;
       $display("commits %0d (%0d pending while locked, %0d of them cancelled by a cfg reset), history reads %0d",
                commits, commits_pending, commits_cancelled, history_reads);
       if (history_restarts != 0) $display("history reads restarted %0d", history_restarts);
+      $display("LLR latency at most %0d cycles, limit %0d", latency_worst, LLR_LATENCY);
     end
     if (total == 0 && case_loaded) begin
       $display("FIGURE symbols %0d", symbols_accepted);
