@@ -48,9 +48,9 @@ llr_credit      in     one credit returned in this cycle
 
 LLR k is the soft value of label bit bps-1-k of the symbol (bps bits per symbol), so the first LLR is the most significant label bit. A positive LLR favours a 0. Unused LLR fields are zero.
 
-The design holds a credit count that starts at 64 (LLR_CREDITS) when the core leaves reset. A data symbol is taken from the symbol buffer only while the count is above zero, and taking it uses one credit, so llr_valid never runs ahead of the credits. Each cycle with llr_credit high returns one credit. A credit returned in the cycle in which a data symbol takes one leaves the count unchanged. A credit that would raise the count above 64 is ignored and sets STICKY.CREDIT_ERROR. A credit sampled at edge X lets a waiting word's llr_valid be high at edge X + 13 at the earliest. The decoder resets its own credit state with core_rst_n.
+The design holds a credit count that starts at 64 (LLR_CREDITS) when the core leaves reset. A data symbol is taken from the symbol buffer only while the count is above zero, and taking it uses one credit, so llr_valid never runs ahead of the credits. Each cycle with llr_credit high returns one credit. A credit returned in the cycle in which a data symbol takes one leaves the count unchanged. A credit that would raise the count above 64 is ignored and sets STICKY.CREDIT_ERROR. A credit sampled at edge X lets a waiting word's llr_valid be high at edge X + 14 at the earliest (it is driven from edge X + 13), so the link runs at one word a cycle while each credit is sampled within 50 cycles of the edge that takes its word. The decoder resets its own credit state with core_rst_n.
 
-A forwarded data symbol that sym_valid samples at edge X has its LLR word driven from edge X + 36 at the latest, as long as the credit count stays above zero. This holds whatever the input does after the symbol, gaps and the end of the stream included.
+A forwarded data symbol that sym_valid samples at edge X has its LLR word driven from edge X + 36 at the latest, so llr_valid is high for it at edge X + 37, as long as the credit count stays above zero. This holds whatever the input does after the symbol, gaps and the end of the stream included.
 
 Estimate link (north edge, core_clk)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -155,7 +155,7 @@ Writing HIST_ADDR clears HIST_DONE. The core reads the addressed history word fr
 
 A sticky bit is set by the core and cleared by writing 1 to it. If the core sets a bit in the cycle in which the write clears it, the bit stays set.
 
-A read returns the status registers as they stand at the cfg_clk edge that accepts it. A read accepted 150 or more core_clk cycles after the edge at which the symbol input samples a symbol shows every change that the symbol causes in LOCKED, COMMIT_PENDING, NEWEST_SLOT, SUPERFRAMES, FREQ and STICKY (at DELAY_TAPS = 8). Reads are accepted only at cfg_clk edges, so the first read that shows a change can come one cycle later, 151 cycles after the symbol. NEWEST_SLOT and STICKY.REPORT_SKIPPED take longest, counted from the last tail symbol of a field, because they wait for its dump. The demod's stages advance only as symbols arrive, so a pause in the forwarded symbols delays a change of FREQ or STICKY.BUFFER_OVERFLOW by its length.
+A read returns the status registers as they stand at the cfg_clk edge that accepts it. A read accepted 150 or more core_clk cycles after the edge at which the symbol input samples a symbol shows every change that the symbol causes in LOCKED, COMMIT_PENDING, NEWEST_SLOT, SUPERFRAMES, FREQ and STICKY (at DELAY_TAPS = 8). Reads are accepted only at cfg_clk edges, so the first read that shows a change can come one cycle later, 151 cycles after the symbol. NEWEST_SLOT and STICKY.REPORT_SKIPPED take longest, counted from the last tail symbol of a field, because they wait for its dump.
 
 COMMIT
 ^^^^^^
