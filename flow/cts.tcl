@@ -19,6 +19,12 @@ if {[file exists $::env(LEVEL_DIR)/clock_balance.tcl]} {
   source $::env(LEVEL_DIR)/clock_balance.tcl
 }
 estimate_parasitics -placement
+
+# the tree builder moves clock gates next to their registers, which can leave
+# a gate's enable on a long net from a small driver
+if {[info exists repair_after_tree] && $repair_after_tree} {
+  repair_design
+}
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
 

@@ -1,6 +1,9 @@
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_cluster_size 24
+# leaves of 40 keep the tree at six levels, where 24 took a seventh once the
+# drain's registers and gates came in, and the top's tree follows the
+# demod's insertion
+set cts_cluster_size 40
 set cts_cluster_diameter 30
 set cts_max_skew 30
 set hold_margin 5

@@ -7,6 +7,9 @@ set hold_margin 5
 set setup_margin 0
 set slvt_margin 30
 
+# the gates of sof_sync and the symbol path land over 120 um from their enables' drivers
+set repair_after_tree 1
+
 # the partitions take no early branch, because the tree balances their clock
 # pins against the insertion that their timing views give
 set macro_clock_source ""
