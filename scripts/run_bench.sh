@@ -62,11 +62,20 @@ print('runs=(%s)' % ' '.join(shlex.quote(p) for p in bench['plusargs']))
 EOF
 source "$work/bench.env"
 
+# a name selects the entry whose +test is exactly that name, so history leaves history_other out
+plays() {
+  local word
+  for word in $1; do
+    [ "$word" == "+test=$2" ] && return 0
+  done
+  return 1
+}
+
 # a name that no entry of bench.plusargs matches is played as +test=NAME, such as the long ramp case
 for pick in "$@"; do
   listed=0
   for entry in "${runs[@]}"; do
-    [[ "$entry" == *"test=$pick"* ]] && listed=1
+    plays "$entry" "$pick" && listed=1
   done
   [ $listed -eq 1 ] || runs+=("+test=$pick")
 done
@@ -90,7 +99,7 @@ for entry in "${runs[@]}"; do
   if [ $# -gt 0 ]; then
     wanted=0
     for pick in "$@"; do
-      [[ "$name" == *"test=$pick"* ]] && wanted=1
+      plays "$entry" "$pick" && wanted=1
     done
     [ $wanted -eq 1 ] || continue
   fi
