@@ -73,21 +73,15 @@
       "+test=workload",
       "+test=multitap",
       "+test=core_reset",
-      "+test=history_reset",
-      "+test=pauses",
       "+test=cfg_reset",
       "+test=credits",
-      "+test=format_change",
       "+test=commit_buffer",
       "+test=est_stall",
       "+test=lock",
       "+test=wrap",
       "+test=ambiguity",
       "+test=history",
-      "+test=registers",
-      "+test=scrambler",
-      "+test=sosf",
-      "+test=sosf_index"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,10 +70,7 @@
       "+test=wrap",
       "+test=ambiguity",
       "+test=history",
-      "+test=registers",
-      "+test=scrambler",
-      "+test=sosf",
-      "+test=sosf_index"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -357,7 +357,7 @@ def sync_metric(case, superframe):
     start = case.starts[superframe]
     for index in range(start, start + model.SOSF_LEN):
         sync.push(int(case.re[index]), int(case.im[index]))
-    return sync.metric(case.tx_settings[superframe])
+    return sync.metric(case.tx.settings[superframe])
 
 
 def quarter_turn_frequency(settings):
@@ -556,13 +556,44 @@ def case_commit_buffer():
     settings = base_settings(ref_seed=0x00F0F, payload_seed=0x3ABCD, modulation=model.QPSK,
                              llr_shift=9, eq_taps=ch.quantize_taps([1.0 / taps[0]]))
     link = ch.Channel(taps={0: taps}, phase_deg=-8.0, noise=12.0)
-    case = Case("commit_buffer", settings, 7, link, seed=606)
+    case = Case("commit_buffer", settings, 9, link, seed=606)
     changed = settings.with_changes(modulation=model.PSK8, llr_shift=8, eq_taps=ch.equalizer_taps(taps))
     case.switch(4, changed)
+
+    # SOSF-only header with HEADER_LEN + DATA_LEN at the least that the format rule allows, reached in two steps
+    target = changed.with_changes(header_len=model.SOSF_LEN, data_len=model.MIN_REPORT_WINDOW - model.SOSF_LEN)
+    step = changed.with_changes(data_len=target.data_len)
+    case.switch(7, step)
+    case.switch(8, target)
     case.generate()
     case.commit_during(3, changed)
     case.place_on_boundaries([5], range(-4, 5))
+
+    # The direct change is refused while locked, because its header after the D in use leaves a window of
+    # 670 cycles. It is refused wherever it falls in the superframe, so it needs no margin to the starts.
+    refused = case.position_cycle(6, 300)
+    case.writes += [(refused, model.REG_HEADER_LEN, target.header_len),
+                    (refused + WRITE_SPACING, model.REG_DATA_LEN, target.data_len),
+                    (refused + 2 * WRITE_SPACING, model.REG_CONTROL, target.control_word(commit=True))]
+    refused += 2 * WRITE_SPACING
+    case.actions.setdefault(case.index_at(refused + COMMIT_LATENCY), []).append(("commit", target))
+    case.expect_sticky(refused + 300, model.STICKY_FORMAT_ERROR)
+
+    # the same change in two steps, DATA_LEN first
+    first = case.position_cycle(6, 1200)
+    case.writes += [(first, model.REG_HEADER_LEN, step.header_len),
+                    (first + WRITE_SPACING, model.REG_CONTROL, step.control_word(commit=True))]
+    case.action_at(first + WRITE_SPACING, ("commit", step))
+    second = case.position_cycle(7, 1200)
+    case.writes += [(second, model.REG_HEADER_LEN, target.header_len),
+                    (second + WRITE_SPACING, model.REG_CONTROL, target.control_word(commit=True))]
+    case.action_at(second + WRITE_SPACING, ("commit", target))
     core = case.run_model()
+
+    errors = [index for index, event, *rest in core.events if event == "format_error"]
+    assert len(errors) == 1, f"commit_buffer: format errors at {errors}"
+    windows = case.report_windows(core)
+    assert min(w for w in windows if w is not None) >= model.REPORT_WORDS, f"commit_buffer: windows {windows}"
 
     layout = model.layout_of(settings)
     begin = case.position_cycle(3, layout.length - 500)
@@ -572,6 +603,9 @@ def case_commit_buffer():
     assert overflow is None and peak < model.BUFFER_DEPTH - 300, f"commit_buffer: peak {peak}"
     case.notes.append(f"credits withheld for {length} cycles from cycle {begin}, about {peak} symbols "
                       f"buffered across the start at which the COMMIT applies")
+    case.notes.append(f"COMMIT of H {target.header_len} D {target.data_len} at cycle {refused} refused after "
+                      f"D {changed.data_len}, then made through H {step.header_len} D {step.data_len} at cycles "
+                      f"{first + WRITE_SPACING} and {second + WRITE_SPACING}")
     return case, [core]
 
 
@@ -596,15 +630,24 @@ def case_est_stall():
 
 
 def case_lock():
-    settings = base_settings(data_len=500, ref_seed=0x3F00D, payload_seed=0x0F0F0,
+    # SOSF_INDEX 0x2B takes its padding from row 11 and leaves symbol 172 as in row 0, whose sign decides
+    # the metric at the threshold below
+    settings = base_settings(data_len=500, ref_seed=0x3F00D, payload_seed=0x0F0F0, sosf_index=0x2B,
                              modulation=model.PSK8, llr_shift=8, sync_miss_limit=2)
     link = ch.Channel(taps={0: (1.0,)}, phase_deg=-15.0, frequency=1e-6, noise=15.0)
     # each inverted SOSF symbol takes 4 from the metric of 540, so 35 leave exactly the threshold of 400,
     # which must pass, and 36 leave 396, which must miss
     corrupt = {2: 110, 3: 35, 4: 36, 5: 110}
-    case = Case("lock", settings, 9, link, seed=808, idle=0.01, corrupt=corrupt, run_on=1500)
+    case = Case("lock", settings, 10, link, seed=808, idle=0.01, corrupt=corrupt, run_on=1500)
+
+    # a COMMIT while locked changes the index, and the transmitter follows at the start where it applies
+    changed = settings.with_changes(sosf_index=0x5B, sync_threshold=2 * model.SOSF_LEN)
+    case.switch(9, changed)
     case.generate()
+    commit = case.commit_during(8, changed)
     core = case.run_model()
+    applied = [index for index, event, *rest in core.events if event == "commit_applied"]
+    assert applied == [case.starts[9]], f"lock: COMMIT applied at {applied}"
     # misses, loss and relock
     events = [(index, event) for index, event, *rest in core.events
               if event in ("lock", "miss", "unlock")]
@@ -620,6 +663,8 @@ def case_lock():
             assert case.cycle_of[index] + DUMP_CYCLES + REPORT_CYCLES + 50 < check
     metrics = [sync_metric(case, superframe) for superframe in (3, 4)]
     assert metrics == [settings.sync_threshold, settings.sync_threshold - 4], metrics
+    full = [sync_metric(case, superframe) for superframe in (9, 10)]
+    assert full == [changed.sync_threshold] * 2 and core.locked, f"lock: header metrics {full} after the COMMIT"
     assert model.STICKY_LOCK_LOST in core.sticky
     case.expect_sticky(int(case.cycle_of[unlock[0]]) + 300, model.STICKY_LOCK_LOST)
     case.notes.append(f"header metrics {metrics[0]} and {metrics[1]} in superframes 3 and 4 against the "
@@ -627,6 +672,8 @@ def case_lock():
     case.notes.append(f"SOSF corrupted in superframes {sorted(corrupt)} of the stream: misses at "
                       f"{[i for i, e in events if e == 'miss']}, lock lost at stream symbol {unlock[0]} "
                       f"and regained at {relock[-1]}")
+    case.notes.append(f"COMMIT of SOSF_INDEX 0x{changed.sosf_index:02X} and SYNC_THRESHOLD "
+                      f"{changed.sync_threshold} at cycle {commit}, header metrics {full} in superframes 9 and 10")
     return case, [core]
 
 
@@ -690,19 +737,15 @@ def case_sosf():
     return case, [core]
 
 
-def case_sosf_index():
-    # A nonzero index from the setup before the first COMMIT. The threshold takes the full metric, so that
-    # every symbol of the SOSF, the 14 padding symbols too, must match.
-    settings = base_settings(ref_seed=0x0D1CE, payload_seed=0x31337, sosf_index=0x5B, sync_threshold=540)
-    link = ch.Channel(taps={0: (1.0,)}, phase_deg=-100.0, noise=8.0)
-    case = Case("sosf_index", settings, 4, link, seed=1414)
-    case.generate()
-    core = case.run_model()
-    metrics = [sync_metric(case, superframe) for superframe in range(4)]
-    assert metrics == [540] * 4, f"sosf_index: header metrics {metrics}"
-    errors = case.decision_errors(core)
-    assert all(wrong == 0 for wrong, _ in errors.values()), f"sosf_index: decision errors {errors}"
-    return case, [core]
+# a pause of each length among data, in a pilot field and in a header
+PAUSE_LENGTHS = (1, 7, 8, 9, 50, 2000)
+
+# History reads around core resets: one written while the core is in reset, one for every fall of core_rst_n
+# from 0 to 24 cycles after the write is accepted and every reset width from 4 to 8, and two that have ended
+# when the reset comes. Each is given about twice the time it takes.
+HISTORY_RESET_PLAN = [(6, 16)] + [(7, offset << 8 | width) for offset in range(25) for width in range(4, 9)] \
+    + [(8, 4), (8, 8)]
+HISTORY_RESET_SPACING = 250
 
 
 def case_history():
@@ -712,10 +755,32 @@ def case_history():
                  51: (0.2 * np.exp(2j),)}
     settings = settings.with_changes(eq_taps=random_taps(np.random.default_rng(1113)))
     link = ch.Channel(taps=link_taps, phase_deg=5.0, noise=12.0)
-    # the run goes on through the reads of every macro after the last field
+
+    # The run goes on through the reads of every macro after the last field and then through the reads
+    # that meet a core reset. The stream ends after data symbol 80 of a period, and every LLR word must
+    # have left long before the first of those resets.
     sweep = 2 * model.SLICES * (model.HISTORY_SLOTS // 2) * HISTORY_READ_CYCLES
-    case = Case("history", settings, 4, link, seed=1111, idle=0.02, run_on=sweep + 400)
+    settle = sweep + 500
+    layout = model.layout_of(settings)
+    tail = settings.header_len + model.FIELD_LEN + 80
+    case = Case("history", settings, 4, link, seed=1111, idle=0.02, tail=tail,
+                run_on=settle + len(HISTORY_RESET_PLAN) * HISTORY_RESET_SPACING)
+
+    # superframe 1 pauses among data, superframe 2 in pilot fields, superframes 2 and 3 in headers
+    def begin(superframe):
+        return case.lead_in + superframe * layout.length
+
+    data = (100, 72, 36, 120, 6, settings.data_len - 1)
+    chips = (30, 0, 3, 0, 5, 0)
+    headers = ((2, 271), (3, 100), (3, 543), (2, 0), (3, 2), (2, 400))
+    for number, length in enumerate(PAUSE_LENGTHS):
+        case.pause(begin(1) + settings.header_len + number * layout.period_len + model.FIELD_LEN
+                   + data[number], length)
+        case.pause(begin(2) + settings.header_len + (number + 1) * layout.period_len + chips[number], length)
+        superframe, position = headers[number]
+        case.pause(begin(superframe) + position, length)
     case.generate()
+    assert len(case.re) == begin(4) + tail
     core = case.run_model()
     fields = core.fields
 
@@ -783,52 +848,33 @@ def case_history():
     case.notes.append(f"{len(reads)} history reads, {len(plan) + 2} while fields are written, "
                       f"the read of slot {restarted.slot} at cycle {first} restarted 40 cycles later, "
                       f"and two of every macro after the last field")
+    case.notes.append(f"pauses of {list(PAUSE_LENGTHS)} cycles among data, in pilot fields and in headers, "
+                      f"and the stream ends after data symbol 80 of a period")
+
+    # each read across a reset expects another value than the one before, so that a stale word shows
+    assert core.fields_done >= model.HISTORY_SLOTS and core.locked
+    rng = np.random.default_rng(1213)
+    previous = (re, im)
+    for number, (code, argument) in enumerate(HISTORY_RESET_PLAN):
+        while True:
+            slice_index = int(rng.integers(0, model.SLICES))
+            slot = int(rng.integers(0, model.HISTORY_SLOTS))
+            word = int(rng.integers(0, model.SLICE_WORDS))
+            re, im, _ = core.history_value(slice_index, slot, word, len(case.re))
+            if (re, im) != previous:
+                break
+        previous = (re, im)
+        case.event(case.end_cycle + settle + number * HISTORY_RESET_SPACING, code, argument)
+        line = slice_index << 62 | slot << 58 | word << 51 | (im & 0x7FFFF) << 19 | (re & 0x7FFFF)
+        lines.append(f"{line:016X}")
+    assert max(cycle for cycle, *rest in reads) + 4 * HISTORY_READ_CYCLES < case.end_cycle + settle
     case.hist = lines
-    return case, [core]
 
-
-def case_format_change():
-    # both formats give HEADER_LEN + DATA_LEN of 688, the least that the format rule allows
-    settings = base_settings(header_len=model.MIN_REPORT_WINDOW - model.MIN_DATA_LEN, periods=2,
-                             data_len=model.MIN_DATA_LEN, ref_seed=0x2C0DE, payload_seed=0x0BEAD,
-                             modulation=model.QPSK, llr_shift=10)
-    target = settings.with_changes(header_len=model.SOSF_LEN, data_len=model.MIN_REPORT_WINDOW - model.SOSF_LEN)
-    step = settings.with_changes(data_len=target.data_len)
-    link = ch.Channel(taps={0: (1.0,)}, phase_deg=20.0, noise=14.0)
-    case = Case("format_change", settings, 9, link, seed=1212)
-    case.switch(5, step)
-    case.switch(7, target)
-    case.generate()
-
-    # the direct change is refused while locked, because its header after the D in use leaves a window of
-    # 270 cycles, and it is refused wherever it falls in the superframe, so it needs no margin to the starts
-    refused = case.position_cycle(2, 300)
-    case.writes += [(refused, model.REG_HEADER_LEN, target.header_len),
-                    (refused + WRITE_SPACING, model.REG_DATA_LEN, target.data_len),
-                    (refused + 2 * WRITE_SPACING, model.REG_CONTROL, target.control_word(commit=True))]
-    refused += 2 * WRITE_SPACING
-    case.actions.setdefault(case.index_at(refused + COMMIT_LATENCY), []).append(("commit", target))
-    case.expect_sticky(refused + 300, model.STICKY_FORMAT_ERROR)
-
-    # the same change in two steps, each leaving the window at its least
-    first = case.position_cycle(4, 400)
-    case.writes += [(first, model.REG_HEADER_LEN, step.header_len),
-                    (first + WRITE_SPACING, model.REG_CONTROL, step.control_word(commit=True))]
-    case.action_at(first + WRITE_SPACING, ("commit", step))
-    second = case.position_cycle(6, 700)
-    case.writes += [(second, model.REG_HEADER_LEN, target.header_len),
-                    (second + WRITE_SPACING, model.REG_CONTROL, target.control_word(commit=True))]
-    case.action_at(second + WRITE_SPACING, ("commit", target))
-
-    core = case.run_model()
-    errors = [index for index, event, *rest in core.events if event == "format_error"]
-    assert len(errors) == 1, f"format_change: format errors at {errors}"
-    windows = case.report_windows(core)
-    assert min(w for w in windows if w is not None) >= model.REPORT_WORDS, f"format_change: windows {windows}"
-    case.notes.append(f"COMMIT of H {target.header_len} D {target.data_len} at cycle {refused} refused after "
-                      f"D {settings.data_len}, then made through H {step.header_len} D {step.data_len} at cycles "
-                      f"{first + WRITE_SPACING} and {second + WRITE_SPACING}")
-    return case, [core]
+    # the core leaves every reset unlocked and with no stream, so each later segment is empty
+    idle = case.run_model(start=len(case.re))
+    case.notes.append(f"{len(HISTORY_RESET_PLAN)} history reads, each with a core reset, from cycle "
+                      f"{case.end_cycle + settle}")
+    return case, [core] + [idle] * len(HISTORY_RESET_PLAN)
 
 
 def case_ramp():
@@ -848,103 +894,12 @@ def case_ramp():
     return case, [core]
 
 
-# history reads around core resets: one written while the core is in reset, one for every fall of core_rst_n
-# from 0 to 24 cycles after the write is accepted and every reset width from 4 to 8, and two that have ended
-# when the reset comes
-HISTORY_RESET_SPACING = 250
-
-
-def case_history_reset():
-    settings = base_settings(header_len=544, periods=8, data_len=144, ref_seed=0x2C0F1, payload_seed=0x0B0B5,
-                             modulation=model.QPSK, llr_shift=10)
-    link_taps = {0: (1.0, 0.15j), 13: (0.4, -0.1), 34: (-0.3j,), 58: (0.25 * np.exp(1j), 0.1)}
-    link = ch.Channel(taps=link_taps, phase_deg=20.0, noise=12.0)
-    plan = [(6, 16)]
-    plan += [(7, offset << 8 | width) for offset in range(25) for width in range(4, 9)]
-    plan += [(8, 4), (8, 8)]
-    settle = 1000
-
-    # the stream stops 300 symbols into a header, so no data symbol waits in the demodulator
-    case = Case("history_reset", settings, 3, link, seed=1212, run_on=settle + len(plan) * HISTORY_RESET_SPACING)
-    case.generate()
-    core = case.run_model()
-    assert core.fields_done == model.HISTORY_SLOTS and core.locked
-
-    # each read expects another value than the one before, so that a stale word shows
-    rng = np.random.default_rng(1213)
-    lines = []
-    previous = None
-    for number, (code, argument) in enumerate(plan):
-        while True:
-            slice_index = int(rng.integers(0, model.SLICES))
-            slot = int(rng.integers(0, model.HISTORY_SLOTS))
-            word = int(rng.integers(0, model.SLICE_WORDS))
-            re, im, _ = core.history_value(slice_index, slot, word, len(case.re))
-            if (re, im) != previous:
-                break
-        previous = (re, im)
-        case.event(case.end_cycle + settle + number * HISTORY_RESET_SPACING, code, argument)
-        line = slice_index << 62 | slot << 58 | word << 51 | (im & 0x7FFFF) << 19 | (re & 0x7FFFF)
-        lines.append(f"{line:016X}")
-    case.hist = lines
-
-    # the core leaves every reset unlocked and with no stream, so each later segment is empty
-    idle = case.run_model(start=len(case.re))
-    case.notes.append(f"{len(plan)} history reads, each with a core reset, from cycle {case.end_cycle + settle}")
-    return case, [core] + [idle] * len(plan)
-
-
-# a pause of each length in data, in a pilot field and in a header, then an end among data symbols and a
-# core reset
-PAUSE_LENGTHS = (1, 7, 8, 9, 50, 2000)
-
-
-def case_pauses():
-    settings = base_settings(header_len=544, periods=8, data_len=144, ref_seed=0x31F0D, payload_seed=0x1A2B3,
-                             modulation=model.PSK8, llr_shift=8)
-    link = ch.Channel(taps={0: (1.0, 0.12j)}, phase_deg=-20.0, frequency=1e-6, noise=12.0)
-    settings = settings.with_changes(eq_taps=ch.equalizer_taps((1.0, 0.12j)))
-    layout = model.layout_of(settings)
-    first_data = settings.header_len + model.FIELD_LEN
-    tail = first_data + 80
-    quiet = 300
-    width = 8
-    case = Case("pauses", settings, 4, link, seed=1313, tail=tail, run_on=quiet + width + 700)
-
-    def start(superframe):
-        return case.lead_in + superframe * layout.length
-
-    # superframe 1 pauses among data, superframe 2 in pilot fields, superframes 2 and 3 in headers
-    data = (100, 72, 36, 120, 6, 143)
-    chips = (30, 0, 3, 0, 5, 0)
-    headers = ((2, 271), (3, 100), (3, 543), (2, 0), (3, 2), (2, 400))
-    for number, length in enumerate(PAUSE_LENGTHS):
-        case.pause(start(1) + settings.header_len + number * layout.period_len + model.FIELD_LEN
-                   + data[number], length)
-        case.pause(start(2) + settings.header_len + (number + 1) * layout.period_len + chips[number], length)
-        superframe, position = headers[number]
-        case.pause(start(superframe) + position, length)
-    case.generate()
-    assert len(case.re) == start(4) + tail
-
-    fall = case.end_cycle + quiet
-    case.event(fall, 1, width)
-    core = case.run_model()
-    idle = case.run_model(start=len(case.re))
-    case.notes.append(f"pauses of {list(PAUSE_LENGTHS)} cycles among data, in pilot fields and in headers, the "
-                      f"stream ends after data symbol 80 of a period and core_rst_n is low at cycle {fall}")
-    return case, [core, idle]
-
-
 CASES = {
     "workload": case_workload,
     "multitap": case_multitap,
     "core_reset": case_core_reset,
-    "history_reset": case_history_reset,
-    "pauses": case_pauses,
     "cfg_reset": case_cfg_reset,
     "credits": case_credits,
-    "format_change": case_format_change,
     "commit_buffer": case_commit_buffer,
     "est_stall": case_est_stall,
     "lock": case_lock,
@@ -954,7 +909,6 @@ CASES = {
     "ramp": case_ramp,
     "scrambler": case_scrambler,
     "sosf": case_sosf,
-    "sosf_index": case_sosf_index,
 }
 
 
