@@ -77,7 +77,13 @@ for pick in "$@"; do
   for entry in "${runs[@]}"; do
     plays "$entry" "$pick" && listed=1
   done
-  [ $listed -eq 1 ] || runs+=("+test=$pick")
+  if [ $listed -eq 0 ]; then
+    if [ ! -d "tests/cases/$pick" ]; then
+      echo "no run or case named $pick"
+      exit 1
+    fi
+    runs+=("+test=$pick")
+  fi
 done
 
 verilator --binary --timing -Wno-fatal -j "$threads" --timescale "$timescale" \
