@@ -556,44 +556,13 @@ def case_commit_buffer():
     settings = base_settings(ref_seed=0x00F0F, payload_seed=0x3ABCD, modulation=model.QPSK,
                              llr_shift=9, eq_taps=ch.quantize_taps([1.0 / taps[0]]))
     link = ch.Channel(taps={0: taps}, phase_deg=-8.0, noise=12.0)
-    case = Case("commit_buffer", settings, 9, link, seed=606)
+    case = Case("commit_buffer", settings, 7, link, seed=606)
     changed = settings.with_changes(modulation=model.PSK8, llr_shift=8, eq_taps=ch.equalizer_taps(taps))
     case.switch(4, changed)
-
-    # SOSF-only header with HEADER_LEN + DATA_LEN at the least that the format rule allows, reached in two steps
-    target = changed.with_changes(header_len=model.SOSF_LEN, data_len=model.MIN_REPORT_WINDOW - model.SOSF_LEN)
-    step = changed.with_changes(data_len=target.data_len)
-    case.switch(7, step)
-    case.switch(8, target)
     case.generate()
     case.commit_during(3, changed)
     case.place_on_boundaries([5], range(-4, 5))
-
-    # The direct change is refused while locked, because its header after the D in use leaves a window of
-    # 670 cycles. It is refused wherever it falls in the superframe, so it needs no margin to the starts.
-    refused = case.position_cycle(6, 300)
-    case.writes += [(refused, model.REG_HEADER_LEN, target.header_len),
-                    (refused + WRITE_SPACING, model.REG_DATA_LEN, target.data_len),
-                    (refused + 2 * WRITE_SPACING, model.REG_CONTROL, target.control_word(commit=True))]
-    refused += 2 * WRITE_SPACING
-    case.actions.setdefault(case.index_at(refused + COMMIT_LATENCY), []).append(("commit", target))
-    case.expect_sticky(refused + 300, model.STICKY_FORMAT_ERROR)
-
-    # the same change in two steps, DATA_LEN first
-    first = case.position_cycle(6, 1200)
-    case.writes += [(first, model.REG_HEADER_LEN, step.header_len),
-                    (first + WRITE_SPACING, model.REG_CONTROL, step.control_word(commit=True))]
-    case.action_at(first + WRITE_SPACING, ("commit", step))
-    second = case.position_cycle(7, 1200)
-    case.writes += [(second, model.REG_HEADER_LEN, target.header_len),
-                    (second + WRITE_SPACING, model.REG_CONTROL, target.control_word(commit=True))]
-    case.action_at(second + WRITE_SPACING, ("commit", target))
     core = case.run_model()
-
-    errors = [index for index, event, *rest in core.events if event == "format_error"]
-    assert len(errors) == 1, f"commit_buffer: format errors at {errors}"
-    windows = case.report_windows(core)
-    assert min(w for w in windows if w is not None) >= model.REPORT_WORDS, f"commit_buffer: windows {windows}"
 
     layout = model.layout_of(settings)
     begin = case.position_cycle(3, layout.length - 500)
@@ -603,9 +572,6 @@ def case_commit_buffer():
     assert overflow is None and peak < model.BUFFER_DEPTH - 300, f"commit_buffer: peak {peak}"
     case.notes.append(f"credits withheld for {length} cycles from cycle {begin}, about {peak} symbols "
                       f"buffered across the start at which the COMMIT applies")
-    case.notes.append(f"COMMIT of H {target.header_len} D {target.data_len} at cycle {refused} refused after "
-                      f"D {changed.data_len}, then made through H {step.header_len} D {step.data_len} at cycles "
-                      f"{first + WRITE_SPACING} and {second + WRITE_SPACING}")
     return case, [core]
 
 
@@ -705,11 +671,50 @@ def case_ambiguity():
                              ref_seed=0x0C0DE, payload_seed=0x1BEEF, modulation=model.APSK16,
                              llr_shift=7, ambig_en=True)
     link = ch.Channel(taps={0: (1.0,)}, phase_deg=100.0, noise=14.0)
-    case = Case("ambiguity", settings, 6, link, seed=1010)
+    case = Case("ambiguity", settings, 10, link, seed=1010)
+
+    # A longer header with a short D, which also leaves the least window. The way back is refused while
+    # locked, because its header after the D in use leaves a window of 414 cycles, and is then made in two
+    # steps, DATA_LEN first.
+    short = settings.with_changes(header_len=model.MIN_REPORT_WINDOW - model.MIN_DATA_LEN,
+                                  data_len=model.MIN_DATA_LEN)
+    step = short.with_changes(data_len=settings.data_len)
+    case.switch(6, short)
+    case.switch(8, step)
+    case.switch(9, settings)
     case.generate()
+
+    def commit(superframe, target, addresses):
+        cycle = case.position_cycle(superframe, 500)
+        for number, address in enumerate(addresses):
+            value = target.header_len if address == model.REG_HEADER_LEN else target.data_len
+            case.writes.append((cycle + number * WRITE_SPACING, address, value))
+        cycle += len(addresses) * WRITE_SPACING
+        case.writes.append((cycle, model.REG_CONTROL, target.control_word(commit=True)))
+        return cycle
+
+    both = (model.REG_HEADER_LEN, model.REG_DATA_LEN)
+    case.action_at(commit(5, short, both), ("commit", short))
+
+    # refused wherever it falls in the superframe, so it needs no margin to the starts
+    refused = commit(6, settings, both)
+    case.actions.setdefault(case.index_at(refused + COMMIT_LATENCY), []).append(("commit", settings))
+    case.expect_sticky(refused + 300, model.STICKY_FORMAT_ERROR)
+    first = commit(7, step, (model.REG_HEADER_LEN,))
+    case.action_at(first, ("commit", step))
+    second = commit(8, settings, (model.REG_HEADER_LEN,))
+    case.action_at(second, ("commit", settings))
     core = case.run_model()
+
+    errors = [index for index, event, *rest in core.events if event == "format_error"]
+    assert len(errors) == 1, f"ambiguity: format errors at {errors}"
+    windows = case.report_windows(core)
+    assert min(w for w in windows if w is not None) >= model.REPORT_WORDS, f"ambiguity: windows {windows}"
     errors = case.decision_errors(core)
     assert all(wrong == 0 for wrong, _ in errors.values()), f"ambiguity: decision errors {errors}"
+    case.notes.append(f"COMMIT of H {settings.header_len} D {settings.data_len} at cycle {refused} refused after "
+                      f"D {short.data_len}, then made through H {step.header_len} D {step.data_len} at cycles "
+                      f"{first} and {second}")
     return case, [core]
 
 
