@@ -277,8 +277,14 @@ include scripts/handoff.mk
 # each level goes through detailed routing as far as it can, and the gate
 # then judges what the flow reached against signoff/pending
 CI_OUT := $(BUILD)/signoff_ci
-.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-lec \
+.PHONY: ci ci-signoff ci-flow ci-early ci-floorplan ci-lec bench-extra \
   $(foreach level,$(LEVELS),ci-signoff-$(level) ci-early-$(level))
+
+# cases that the bench list leaves out (tb/README.rst)
+BENCH_EXTRA := ramp scrambler sosf
+
+bench-extra:
+	BENCH_THREADS=$(THREADS) scripts/run_bench.sh $(BENCH_EXTRA)
 
 # the sign-off checks on the RTL and the flow need nothing of each other, and
 # the levels' checks neither, so they run side by side
@@ -286,6 +292,7 @@ ci:
 	status=0; \
 	$(MAKE) -j 4 -k ci-signoff ci-flow || status=1; \
 	$(MAKE) -j 4 -k ci-early ci-floorplan ci-lec || status=1; \
+	$(MAKE) bench-extra || status=1; \
 	tclsh .ci/flow_gate.tcl $(BUILD) || status=1; \
 	exit $$status
 
