@@ -6,8 +6,8 @@ ECO_FOLDERS := rtl model tb models designs
 ECO_FILES := design.json scripts/run_bench.sh tests/icg_cell.sv
 
 # cases whose expected reports the ECO model writes again, and the ECO's own directed case
-ECO_CASES := workload multitap core_reset history_reset pauses cfg_reset credits format_change commit_buffer est_stall lock \
-  ambiguity history scrambler sosf sosf_index
+ECO_CASES := workload multitap core_reset cfg_reset credits commit_buffer est_stall lock ambiguity history \
+  scrambler sosf
 ECO_DIRECTED := saturation
 
 ECO_BENCH_CONFIG := signoff/corr_slice.toml
