@@ -10,7 +10,7 @@ index 0aef8a9..2e33f71 100644
 +      "+test=saturation",
        "+test=ambiguity",
        "+test=history",
-       "+test=registers",
+       "+test=registers"
 diff --git a/designs/corr_slice.json b/designs/corr_slice.json
 index 65c3395..dbf2732 100644
 --- a/designs/corr_slice.json
@@ -23,7 +23,7 @@ index 65c3395..dbf2732 100644
 +      "+test=saturation",
        "+test=ambiguity",
        "+test=history",
-       "+test=registers",
+       "+test=registers"
 diff --git a/designs/demod.json b/designs/demod.json
 index 18c2c51..24bd691 100644
 --- a/designs/demod.json
@@ -36,12 +36,12 @@ index 18c2c51..24bd691 100644
 +      "+test=saturation",
        "+test=ambiguity",
        "+test=history",
-       "+test=registers",
+       "+test=registers"
 diff --git a/model/flatfish_model.py b/model/flatfish_model.py
-index 8f1464a..40c28d1 100644
+index a91f4ec..5d4e4df 100644
 --- a/model/flatfish_model.py
 +++ b/model/flatfish_model.py
-@@ -75,6 +75,16 @@ def wrap(value, bits):
+@@ -78,6 +78,16 @@ def wrap(value, bits):
      return value - (1 << bits) if value >> (bits - 1) else value
  
  
@@ -58,7 +58,7 @@ index 8f1464a..40c28d1 100644
  def round_half_away(value):
      # no table entry may sit on a tie that floating point could split either way
      magnitude = abs(value)
-@@ -495,6 +505,7 @@ class Flatfish:
+@@ -510,6 +520,7 @@ class Flatfish:
          self.ramp_step = 0
          self.ramp_running = False
          self.sums = None
@@ -66,7 +66,7 @@ index 8f1464a..40c28d1 100644
  
          self.fields = []
          self.reports = []
-@@ -618,15 +629,21 @@ class Flatfish:
+@@ -641,15 +652,21 @@ class Flatfish:
      def _dump(self, period, index):
          acc_re, acc_im = field_accumulators(self.field_re, self.field_im, self.field_rot)
  
@@ -93,7 +93,7 @@ index 8f1464a..40c28d1 100644
          self.sums = (sum_re, sum_im)
  
          # history and report
-@@ -638,7 +655,8 @@ class Flatfish:
+@@ -661,7 +678,8 @@ class Flatfish:
          if period == self.layout.periods - 1:
              self.events.append((index, "report_due", self.superframes))
              if self.active.report_en:
@@ -103,7 +103,7 @@ index 8f1464a..40c28d1 100644
  
      def history_value(self, slice_index, slot, word, at_index):
          value = None
-@@ -652,15 +670,16 @@ class Flatfish:
+@@ -675,15 +693,16 @@ class Flatfish:
          return int(value.values[0][beam, d]), int(value.values[1][beam, d]), value
  
  
@@ -126,10 +126,10 @@ index 8f1464a..40c28d1 100644
  
  
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 6807eb9..0a92910 100644
+index 2ae22b0..d413d6e 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -31,6 +31,8 @@ LLR_SEPARATOR = "E" * 10
+@@ -32,6 +32,8 @@ CYCLE_SEPARATOR = "E" * 8
  EST_SEPARATOR = "E" * 17
  
  CASE_FORMAT = dict(header_len=720, periods=4, data_len=400)
@@ -138,7 +138,7 @@ index 6807eb9..0a92910 100644
  
  
  class Case:
-@@ -107,6 +109,17 @@ class Case:
+@@ -108,6 +110,17 @@ class Case:
              self.writes.append((cycle + number * WRITE_SPACING, address, data))
          return cycle + (len(writes) - 1) * WRITE_SPACING
  
@@ -156,7 +156,7 @@ index 6807eb9..0a92910 100644
      def commit_during(self, superframe, settings):
          length = self.starts[superframe + 1] - self.starts[superframe]
          begin = self.position_cycle(superframe, length // 2)
-@@ -621,28 +634,128 @@ def case_lock():
+@@ -643,28 +656,128 @@ def case_lock():
      return case, [core]
  
  
@@ -301,7 +301,7 @@ index 6807eb9..0a92910 100644
  def case_ambiguity():
      # the SOSF alone as header, with the report window at its minimum
      settings = base_settings(header_len=model.SOSF_LEN, data_len=model.MIN_REPORT_WINDOW - model.SOSF_LEN,
-@@ -748,7 +861,7 @@ CASES = {
+@@ -908,7 +1021,7 @@ CASES = {
      "commit_buffer": case_commit_buffer,
      "est_stall": case_est_stall,
      "lock": case_lock,
@@ -309,12 +309,12 @@ index 6807eb9..0a92910 100644
 +    "saturation": case_saturation,
      "ambiguity": case_ambiguity,
      "history": case_history,
-     "scrambler": case_scrambler,
+     "ramp": case_ramp,
 diff --git a/model/test_model.py b/model/test_model.py
-index ecfc79f..9cafa2c 100644
+index 607ff0d..144a254 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -155,18 +155,28 @@ def test_ambiguity_needs_ambig_en():
+@@ -242,18 +242,28 @@ def test_ambiguity_needs_ambig_en():
      assert all(wrong > 0.9 * total for wrong, total in errors.values()), errors
  
  
@@ -497,10 +497,10 @@ index f1d01da..1b1c5e9 100644
      write_last <= value_last;
    end
 diff --git a/tb/README.rst b/tb/README.rst
-index 25891c0..4bb9336 100644
+index b0847c3..28dbbc3 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -26,6 +26,7 @@ The four-state simulator (``tools/README.rst``) takes the same files and plusarg
+@@ -28,6 +28,7 @@ The four-state simulator (``tools/README.rst``) takes the same files and plusarg
  Plusarg        Effect
  =============  ===========================================================================
  +test=NAME     case folder ``tests/cases/NAME``, or ``registers`` for the directed run
@@ -508,7 +508,7 @@ index 25891c0..4bb9336 100644
  +seed=N        with N above 0, est_ready drops in about one cycle in eight (never two in a row), credits return 2 to 6 cycles after each word and AXI responses are taken 0 to 3 cycles late
  +period_ns=P   core_clk period, 0.6779 by default
  =============  ===========================================================================
-@@ -134,6 +135,8 @@ Correlator slice
+@@ -146,6 +147,8 @@ Correlator slice
  
  The twelve runs catch 30 of 30 and 19 of 20 inside the slice. The survivor of the twelve, 103, drops the reset of the read flag of history macro 0 (``macro_read`` in ``slice_history.sv``). A read of slot 0 or 1 that has reached the macro when the reset comes then still returns its word, but only if ctl_reset lasts a single cycle, because a second reset cycle also clears the return register. ``corr_slice_tb`` catches it with the one-cycle reset at edge X + 1 of a history read, where the interface description (Correlator slice) declares the read lost and the mutant returns the word. With both benches sign-off counts 30 of 30 and 20 of 20, and 30 of 30 and 19 of 20 for the twelve runs alone, which is what a release counts.
  
@@ -567,10 +567,10 @@ index 82bc845..beb05b4 100644
        if (scan_out !== '0) fail("scan_out is not 0 with scan_en low");
      end
 diff --git a/tb/flatfish_tb.sv b/tb/flatfish_tb.sv
-index 0bde60c..58f3bc6 100644
+index 593f5c0..950000f 100644
 --- a/tb/flatfish_tb.sv
 +++ b/tb/flatfish_tb.sv
-@@ -108,6 +108,7 @@ module flatfish_tb;
+@@ -110,6 +110,7 @@ module flatfish_tb;
  
    // run state
    string test_name = "";
@@ -578,7 +578,7 @@ index 0bde60c..58f3bc6 100644
    int unsigned seed = 0;
    bit directed = 1'b0;
    bit case_loaded = 1'b0;
-@@ -244,7 +245,7 @@ module flatfish_tb;
+@@ -247,7 +248,7 @@ module flatfish_tb;
    endfunction
  
    task automatic load_case(string name);
@@ -587,7 +587,7 @@ index 0bde60c..58f3bc6 100644
      string files [6] = '{"meta.hex", "regs.hex", "symbols.hex", "events.hex", "llr.hex", "est.hex"};
  
      foreach (files[n]) begin
-@@ -1508,6 +1509,7 @@ module flatfish_tb;
+@@ -1727,6 +1728,7 @@ module flatfish_tb;
    // main sequence
    initial begin
      void'($value$plusargs("test=%s", test_name));
