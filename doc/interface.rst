@@ -50,7 +50,7 @@ LLR k is the soft value of label bit bps-1-k of the symbol (bps bits per symbol)
 
 The design holds a credit count that starts at 64 (LLR_CREDITS) when the core leaves reset. A data symbol is taken from the symbol buffer only while the count is above zero, and taking it uses one credit, so llr_valid never runs ahead of the credits. Each cycle with llr_credit high returns one credit. A credit returned in the cycle in which a data symbol takes one leaves the count unchanged. A credit that would raise the count above 64 is ignored and sets STICKY.CREDIT_ERROR. A credit sampled at edge X lets a waiting word's llr_valid be high at edge X + 14 at the earliest (it is driven from edge X + 13), so the link runs at one word a cycle while each credit is sampled within 50 cycles of the edge that takes its word. The decoder resets its own credit state with core_rst_n.
 
-A forwarded data symbol that sym_valid samples at edge X has its LLR word driven from edge X + 36 at the latest, so llr_valid is high for it at edge X + 37, as long as the credit count stays above zero. This holds whatever the input does after the symbol, gaps and the end of the stream included.
+A forwarded data symbol's word is presented on llr_ at most 38 core_clk cycles after the cycle in which the symbol is presented on sym_, or after the cycle in which the credit that the word takes is presented on llr_credit, whichever is later. This holds whatever the input does after the symbol, gaps and the end of the stream included. With an unbroken stream the figure is 36.
 
 Estimate link (north edge, core_clk)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

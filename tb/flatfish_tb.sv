@@ -12,7 +12,7 @@ module flatfish_tb;
   localparam int HIST_DEPTH = 4096;
   localparam int AXI_TIMEOUT = 256;
   localparam int ERROR_LIMIT = 10;
-  localparam int LLR_LATENCY = 44;
+  localparam int LLR_LATENCY = 38;
   localparam int HISTORY_RESET_POLLS = 2000;
 
   // clocks
