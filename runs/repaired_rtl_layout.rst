@@ -1,0 +1,35 @@
+Layout of the repaired RTL
+==========================
+
+The RTL repairs of 24 December (the standard's scrambler Q branch and SOSF with SOSF_INDEX, a history read kept through a core reset, the COMMIT window rule, the demod's drain during input pauses and the ramp's frequency measured over a superframe) change the demod and the top. The slice's RTL is unchanged, and slice-final-5 and the ECO revision's slice are rebuilt byte for byte. Both changed levels were laid out again from synthesis with the flow of the previous base, and two settings were added on the way.
+
+Demod: a seventh level in the clock tree
+----------------------------------------
+
+The drain adds about 270 registers (the in-order error queue, the valid tags and the drain counter) and seven clock gates, and the frequency measurement about 260 more. The first layout met timing on its own, but its clock tree took a seventh level (11,686 sinks in leaves of 24), and its timing views gave an insertion of 261 ps against 220 ps at demod-final-8. The top balances its tree against the partitions' insertion, so every top register moved about 40 ps later, while the estimate report's output gate, whose enable comes from est_ready, kept its place high in the tree. With leaves of 40 registers the tree has six levels again, and the demod also comes out smaller.
+
+Top: clock gate enables on long nets
+------------------------------------
+
+The tree builder moves a clock gate next to its registers. Five gates of sof_sync, the symbol path and the pilot broadcast landed over 120 um from the small inverters that drive their enables, which sign-off's electrical check read as 20 pins over the 320 ps slew limit::
+
+  fail slew/func/SS: 20 pins over; worst u_sof_sync.u_block_gate.u_icg/ENA 0.3629 ns (at most 0.32)
+
+The top's clock stage now repairs slew once the tree is built (repair_after_tree in flow/flatfish/cts.tcl), before its hold and setup repair. It left no pin over the limit.
+
+Runs
+----
+
+=========================================  ==========  =========  =========  =======  ==================================
+Run                                         Flow setup  Flow hold  Sign-off   Cells    Note
+=========================================  ==========  =========  =========  =======  ==================================
+demod, leaves of 24                        +5.7 ps     +12.4 ps               76,070   insertion 261 ps in its SS view
+top on it                                  -11.3 ps    +11.5 ps   -11.4 ps   33,054   est_ready to the output gate; 20 slew pins over
+top on it, slew repaired after the tree    -15.9 ps    +6.9 ps               31,412   five est_ready endpoints miss
+demod-final-9, leaves of 40                +8.3 ps     +12.6 ps              74,456   insertion 227 ps
+top-final-15 on it, slew repaired          +9.1 ps     +10.9 ps   +10.8 ps   30,800   hold +11.3 ps, port skew 22.9 ps of 33.9
+=========================================  ==========  =========  =========  =======  ==================================
+
+The sign-off figures come from ``signoff run signoff/flatfish.toml --only parasitics,slack,clocks,electrical`` on each build (setup at SS in mode func, hold at FF). The worst setup path of top-final-15 is still est_ready to u_estimate_report.u_output_gate.u_icg/ENA, now at +10.8 ps, and the flow's own final report agrees within 2 ps, so the pending row of the flow's setup figure is removed. Every level's sign-off, with its figures, is in runs/signoff.csv and runs/release.rst.
+
+Two other demod trees were built and judged on the views' insertion alone, and no top was laid out on them: leaves of 30 (seven levels again, 266 ps) and a cluster diameter of 60 with leaves of 24 (seven levels, 239 ps).
