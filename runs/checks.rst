@@ -39,7 +39,7 @@ The latency is counted in symbols, which equals cycles in an unbroken stream. Wi
 Reset with the clock gates closed
 ---------------------------------
 
-``tests/reset_gate_tb.sv`` drives the demod RTL at its pins with 40 QPSK data symbols turned by 30 degrees, so the integrator leaves zero (0x0A87C8, shown on stat_freq by a marked symbol). The stream then stops for 60 cycles, so every stage's clock gate is closed, and ctl_reset is raised for 6 cycles. After it, a marked symbol must show an integrator of exactly zero. A copy of the RTL whose loop gates lacked the reset term, under ``build/checks/faults/reset_gate``, failed with ``reset_gate_check: FAIL the integrator kept xxxxxx through the reset``. The check looks at the integrator only, through stat_freq.
+``tests/reset_gate_tb.sv`` drives the demod RTL at its pins with 40 QPSK data symbols turned by 30 degrees, so the integrator leaves zero (0x0A87C8). stat_freq shows it at the second of two marked symbols that each open a span of header symbols, because such a span steps by the integrator alone. The stream then stops for 60 cycles, so every stage's clock gate is closed, and ctl_reset is raised for 6 cycles. After it, the two marked spans must show an integrator of exactly zero. A copy of the RTL whose loop gates lacked the reset term, under ``build/checks/faults/reset_gate``, failed with ``reset_gate_check: FAIL the integrator kept xxxxxx through the reset``. The check looks at the integrator only, through stat_freq.
 
 Scan shift
 ----------

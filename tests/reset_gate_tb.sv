@@ -75,13 +75,16 @@ module reset_gate_tb;
     sym_sof <= 1'b0;
   endtask
 
-  // a marked symbol makes stat_freq show the integrator once it reaches the loop
+  // stat_freq takes the mean phase step of the span between two marked symbols, and a span of header
+  // symbols alone steps by the integrator only, so the second mark shows it
   task automatic show_integrator(output logic [23:0] value);
-    send(1'b1, KIND_HEADER, POINT, POINT);
-    for (int symbol = 0; symbol < 16; symbol++) begin
-      send(1'b0, KIND_HEADER, POINT, POINT);
+    for (int span = 0; span < 2; span++) begin
+      send(1'b1, KIND_HEADER, POINT, POINT);
+      for (int symbol = 0; symbol < 16; symbol++) begin
+        send(1'b0, KIND_HEADER, POINT, POINT);
+      end
     end
-    repeat (4) @(posedge core_clk);
+    repeat (40) @(posedge core_clk);
     value = stat_freq;
   endtask
 
