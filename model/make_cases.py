@@ -607,7 +607,7 @@ def case_lock():
     case = Case("lock", settings, 10, link, seed=808, idle=0.01, corrupt=corrupt, run_on=1500)
 
     # a COMMIT while locked changes the index, and the transmitter follows at the start where it applies
-    changed = settings.with_changes(sosf_index=0x5B, sync_threshold=2 * model.SOSF_LEN)
+    changed = settings.with_changes(sosf_index=0xDB, sync_threshold=2 * model.SOSF_LEN)
     case.switch(9, changed)
     case.generate()
     commit = case.commit_during(8, changed)
