@@ -46,3 +46,5 @@ flatfish,top-final-13,final,7.1,0.0,8.7,50,0,4090.0,26029,0.017,2026-12-23,90e68
 flatfish,top-final-14,final,-3.5,-8.3,10.4,455,0,4547.1,30860,0.067,2026-12-24,6063b76
 flatfish,top-final-15,final,9.1,0.0,10.9,598,0,4559.6,30800,0.050,2026-12-24,e5fd37b
 demod,demod-final-9,final,8.3,0.0,12.6,0,0,10958.4,74456,0.143,2026-12-24,e5fd37b
+demod,demod-final-10,final,7.2,0.0,12.5,0,0,10958.6,74458,0.143,2026-12-24,6375770
+flatfish,top-final-16,final,7.0,0.0,6.6,672,0,4275.1,27598,0.059,2026-12-24,6375770
