@@ -17,14 +17,6 @@ estimate_parasitics -global_routing
 repair_setup_within_slvt $slvt_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# endpoints that the flat timing of the whole hierarchy reads short of hold,
-# where the block's own timing has margin, get a delay cell each
-if {[info exists hold_buffer_pins]} {
-  foreach pin $hold_buffer_pins {
-    insert_buffer -buffer_cell $hold_buffer_cell -load_pins [get_pins $pin] -buffer_name flat_hold -net_name flat_hold
-  }
-}
-
 # hold buffers can land on long nets, so slew and load are repaired once more
 if {$repair_after_hold} {
   repair_design
