@@ -153,3 +153,49 @@ combine it with ``--only`` (``SIGNOFF ERROR: a release runs every check:
 drop --only``), a whole run of a top lasts over four hours, and its drop item
 is open under a fault of the command, so the release bars, where nothing may
 be open, fail on both tops by definition.
+
+The build folder of the run at 6063b76 was lost with the machine before its
+drop analysis ended, so that run's end is not recorded.
+
+Sign-off of the repaired RTL
+----------------------------
+
+After the RTL repairs of 24 December, each level was laid out again
+(demod-final-9 and top-final-15; runs/repaired_rtl_layout.rst) and judged
+with ``signoff run --record`` in the checkout's own build folder, one step of
+``make signoff`` at a time rather than the target in one piece. The three
+partitions ran side by side from 17:05 on the build of commit 66a962b, with
+five threads each and make checks and a CI run beside them:
+
+==============  ==============  ========  =============================================
+Level           Verdict         Time      Figures
+==============  ==============  ========  =============================================
+corr_slice      PASS, 28        1,306 s   setup +18.4 ps, hold +8.9 ps, drop 0.75%, 75.5 mW
+demod           PASS, 28        1,646 s   setup +13.2 ps, hold +12.7 ps, drop 0.99%, 64.5 mW
+corr_slice_eco  PASS, 29        1,332 s   setup +10.0 ps, hold +8.8 ps, drop 0.75%, 75.5 mW
+==============  ==============  ========  =============================================
+
+::
+
+  SIGNOFF PASS corr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS corr_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The slice's layout and GDS are the same byte for byte as at 6063b76. The
+whole runs of both tops started at 17:35 on the same layouts (commit
+a8d8104, whose sign-off inputs equal 66a962b's), with six threads each. Both
+passed every check that ended before the drop analysis, 26 checks each,
+drc, lvs, equiv, rtl, slack, clocks, electrical, gatesim, bench, mutants
+and coverage among them, except flatfish_eco's gatesim, where one run found
+no verdict within 20 minutes on the loaded machine::
+
+  FAIL  gatesim      23 of 24 items passed, 1496 s
+          fail final/test=workload,cases=cases: fails from seed3: no verdict after 20 minutes
+
+``signoff run signoff/flatfish_eco.toml --only gatesim`` then passed 24 of 24
+in 125 s. The drop analysis's first solver pass read 3.94% on VDD at the top,
+as on top-final-11, with the partitions' currents drawn at their centres
+(signoff/pending). Both runs were stopped at 18:58 in that analysis, so they
+gave no verdict and left no record. The demod's whole run on demod-final-10
+(the two demapper hold cells) failed its routing check on one M4
+corner-spacing marker and was stopped; that layout was taken back.

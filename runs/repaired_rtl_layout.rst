@@ -17,6 +17,20 @@ The tree builder moves a clock gate next to its registers. Five gates of sof_syn
 
 The top's clock stage now repairs slew once the tree is built (repair_after_tree in flow/flatfish/cts.tcl), before its hold and setup repair. It left no pin over the limit.
 
+Flat timing: two demapper endpoints short of hold
+-------------------------------------------------
+
+Flat timing of the whole hierarchy on top-final-15 (``make flat-timing``, the timer's joint-input model) read hold at FF 1.8 ps short on u_demapper.g_points[4].g_group[2].along[2] and 0.1 ps short on g_points[2].g_group[0].along[1], each behind a full adder whose inputs switch together (-12.3 ps on its CON to SN arc), where the demod alone keeps 12.7 ps of hold::
+
+  u_demod/u_demapper.g_multiple[7].g_product.q_product[1]$_DFF_P_/QN   392.7
+  u_demod/_107534_/SN (FAx1_ASAP7_75t_SL)                        -12.3   381.7
+  u_demod/u_demapper.g_points[4].g_group[2].along[2]$_DFF_P_/D          386.8
+                                                                  -1.8   slack (VIOLATED)
+
+A BUFx2 before each of those two D pins in the demod's global-route stage (commit ecf51c7) made both delay models pass on demod-final-10 and top-final-16 (flat setup +0.3 ps, hold 0.0 ps at FF), and the top rebuilt on the demod's slightly changed views signed off timing at +15.3 ps setup and +11.9 ps hold. The demod's whole sign-off run then failed its routing check on one marker, so the cells were taken back (commit 680ad5f), and the flat hold miss stays open::
+
+  fail rules/Corner_Spacing/M4: 1 in .../signoff/demod/routing/violations.txt: _011796_ and _014753_ at 17.934 75.684 um
+
 Runs
 ----
 
@@ -27,9 +41,11 @@ demod, leaves of 24                        +5.7 ps     +12.4 ps               76
 top on it                                  -11.3 ps    +11.5 ps   -11.4 ps   33,054   est_ready to the output gate; 20 slew pins over
 top on it, slew repaired after the tree    -15.9 ps    +6.9 ps               31,412   five est_ready endpoints miss
 demod-final-9, leaves of 40                +8.3 ps     +12.6 ps              74,456   insertion 227 ps
-top-final-15 on it, slew repaired          +9.1 ps     +10.9 ps   +10.8 ps   30,800   hold +11.3 ps, port skew 22.9 ps of 33.9
+top-final-15 on it, slew repaired          +9.1 ps     +10.9 ps   +10.8 ps   30,800   hold +11.3 ps, port skew 22.9 ps of 33.9; flat hold -1.8 ps
+demod-final-10, two hold cells             +7.2 ps     +12.5 ps              74,458
+top-final-16 on it                         +7.0 ps     +6.6 ps    +15.3 ps   27,598   hold +11.9 ps; flat hold 0.0 ps; taken back
 =========================================  ==========  =========  =========  =======  ==================================
 
-The sign-off figures come from ``signoff run signoff/flatfish.toml --only parasitics,slack,clocks,electrical`` on each build (setup at SS in mode func, hold at FF). The worst setup path of top-final-15 is still est_ready to u_estimate_report.u_output_gate.u_icg/ENA, now at +10.8 ps, and the flow's own final report agrees within 2 ps, so the pending row of the flow's setup figure is removed. Every level's sign-off, with its figures, is in runs/signoff.csv and runs/release.rst.
+The sign-off figures come from ``signoff run signoff/flatfish.toml --only parasitics,slack,clocks,electrical`` on each build (setup at SS in mode func, hold at FF). The worst setup path of top-final-15 was still est_ready to u_estimate_report.u_output_gate.u_icg/ENA, at +10.8 ps, and the flow's own final report agreed within 2 ps, so the pending row of the flow's setup figure is removed. The layouts in use are demod-final-9 and top-final-15. Every level's sign-off, with its figures, is in runs/signoff.csv and runs/release.rst.
 
 Two other demod trees were built and judged on the views' insertion alone, and no top was laid out on them: leaves of 30 (seven levels again, 266 ps) and a cluster diameter of 60 with leaves of 24 (seven levels, 239 ps).

@@ -8,7 +8,7 @@ corr_slice,excepted_endpoints,0
 corr_slice,exceptions,2
 corr_slice,hold_slack_ns,0.008857
 corr_slice,period_ns,0.6779
-corr_slice,power_mw,75.5228
+corr_slice,power_mw,75.5
 corr_slice,setup_slack_ns,0.01839
 corr_slice,synth_cells,42708
 corr_slice,timed_endpoints,28474
@@ -23,25 +23,25 @@ corr_slice_eco,excepted_endpoints,0
 corr_slice_eco,exceptions,2
 corr_slice_eco,hold_slack_ns,0.008833
 corr_slice_eco,period_ns,0.6779
-corr_slice_eco,power_mw,75.5491
+corr_slice_eco,power_mw,75.5264
 corr_slice_eco,setup_slack_ns,0.010007
 corr_slice_eco,synth_cells,42398
 corr_slice_eco,timed_endpoints,28484
 corr_slice_eco,wire_length_um,289693
 demod,bench_cycles,21108
 demod,bench_symbols,21108
-demod,cell_area_um2,10643.5
+demod,cell_area_um2,10958.6
 demod,core_area_um2,20317.8
 demod,die_area_um2,21032.5
 demod,excepted_endpoints,0
 demod,exceptions,2
-demod,hold_slack_ns,0.01215
+demod,hold_slack_ns,0.012342
 demod,period_ns,0.6779
-demod,power_mw,64.5214
-demod,setup_slack_ns,0.005797
-demod,synth_cells,63068
-demod,timed_endpoints,44422
-demod,wire_length_um,359242
+demod,power_mw,64.4984
+demod,setup_slack_ns,0.013094
+demod,synth_cells,66059
+demod,timed_endpoints,46362
+demod,wire_length_um,371473
 flatfish,bench_cycles,21108
 flatfish,bench_symbols,21108
 flatfish,cell_area_um2,4275.32
