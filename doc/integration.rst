@@ -113,7 +113,7 @@ The credit count and its edge cases are given in the interface description (LLR 
 * it returns one credit for each word it frees, on llr_credit, and no more credits than words it has received
 * it takes words on average as fast as data symbols arrive
 
-With the default format, 592,044 of the 612,540 symbols of a superframe are data symbols, so at one symbol a cycle the decoder takes a word on 96.7% of the cycles on average. With the block's turnaround from a returned credit to the next llr_valid (interface description, LLR output), the link runs at one word a cycle only while each credit returns within 50 cycles of its word. A slower decoder stalls the link, and the symbol buffer absorbs the stall until 2,048 data symbols are waiting. It then discards symbols as the interface description states (Shared resources). The block drives no llr_valid before sync has locked, which takes at least 270 symbols after the core leaves reset.
+With the default format, 592,044 of the 612,540 symbols of a superframe are data symbols, so at one symbol a cycle the decoder takes a word on 96.7% of the cycles on average. The link runs at one word a cycle only while the decoder returns each credit within the turnaround that the interface description gives (LLR latency). A slower decoder stalls the link, and the symbol buffer absorbs the stall until 2,048 data symbols are waiting. It then discards symbols as the interface description states (Shared resources). The block drives no llr_valid before sync has locked, which takes at least 270 symbols after the core leaves reset.
 
 Scan chains
 -----------

@@ -48,9 +48,40 @@ llr_credit      in     one credit returned in this cycle
 
 LLR k is the soft value of label bit bps-1-k of the symbol (bps bits per symbol), so the first LLR is the most significant label bit. A positive LLR favours a 0. Unused LLR fields are zero.
 
-The design holds a credit count that starts at 64 (LLR_CREDITS) when the core leaves reset. A data symbol is taken from the symbol buffer only while the count is above zero, and taking it uses one credit, so llr_valid never runs ahead of the credits. Each cycle with llr_credit high returns one credit. A credit returned in the cycle in which a data symbol takes one leaves the count unchanged. A credit that would raise the count above 64 is ignored and sets STICKY.CREDIT_ERROR. A credit sampled at edge X lets a waiting word's llr_valid be high at edge X + 14 at the earliest (it is driven from edge X + 13), so the link runs at one word a cycle while each credit is sampled within 50 cycles of the edge that takes its word. The decoder resets its own credit state with core_rst_n.
+The design holds a credit count that starts at 64 (LLR_CREDITS) when the core leaves reset. A data symbol is taken from the symbol buffer only while the count is above zero, and taking it uses one credit, so llr_valid never runs ahead of the credits. Each cycle with llr_credit high returns one credit. A credit returned in the cycle in which a data symbol takes one leaves the count unchanged. A credit that would raise the count above 64 is ignored and sets STICKY.CREDIT_ERROR. The decoder resets its own credit state with core_rst_n.
 
-A forwarded data symbol's word is presented on llr_ at most 38 core_clk cycles after the cycle in which the symbol is presented on sym_, or after the cycle in which the credit that the word takes is presented on llr_credit, whichever is later. This holds whatever the input does after the symbol, gaps and the end of the stream included. With an unbroken stream the figure is 36.
+LLR latency
+^^^^^^^^^^^
+
+Let S be the core_clk edge at which a forwarded data symbol is sampled on ``sym_``, and X the edge at which the credit that its word takes is sampled on llr_credit. The word's llr_valid is sampled high no later than edge S + 37, or edge X + 13 if that is later. For a credit of the starting count only S + 37 applies. Counted from the cycle in which the symbol is driven onto ``sym_`` (edge S - 1), the bound is 38 cycles. It holds whatever the input does after the symbol, gaps and the end of the stream included. The bound follows from the registers on the path:
+
+======================================  ===================  =============  =============
+Stage                                   Module               Cycles from S  Cycles from X
+======================================  ===================  =============  =============
+input register                          symbol_path          0
+delay beside the sync correlation       sof_sync             7
+tag register                            frame_timer          1
+register before the demod               symbol_path          1
+demod input register                    demod_input          1
+equalizer line, reduction and rounding  demod_equalizer      4
+derotator                               derotator            3
+rotation removal                        demod_carrier_loop   1
+symbol buffer, up to the take           demod_symbol_buffer  6 to 8
+credit register at the port             llr_port                            0
+credit register at the demod pins       demod_llr_output                    1
+credit count, up to the take            demod_llr_output                    1
+demapper                                demod_demapper       8              8
+LLR output register                     demod_llr_output     1              1
+port register, which drives llr_valid   llr_port             1              1
+llr_valid sampled                                            1              1
+total                                                        35 to 37       13
+======================================  ===================  =============  =============
+
+A take is the cycle in which an entry leaves the symbol buffer's prefetch FIFO for the demapper, whose first stage loads at the end of it. The equalizer line loads with each arrival, and the 7 stages behind it up to the rotation removal are clocked only while flow is high. The demod input stage keeps flow high for 11 cycles after each symbol it takes, which carries the symbol into the buffer and on through the phase detector into the error queue, so no symbol waits for the next one. The error queue feeds only the carrier loop's phase update and is not on this path. Every other stage passes its symbol on in the next cycle.
+
+The buffer writes its macros a pair of entries at a time. An entry that opens a pair waits in a hold register for the next data symbol, and is read from the macros together with it. If none comes, the entry passes to the FIFO on its own once the read of the pair before it has returned, and the buffer takes at most 6 cycles. It also takes 6 where the next data symbol follows at once, up to 7 where it comes 2 cycles later and up to 8 where it comes 3 cycles later, because the entry cannot pass on its own while the read of the pair before is still in flight. Pilot fields and headers are far longer than that, so only 1 or 2 idle cycles on ``sym_`` between data symbols lead there. Without such gaps the bound is S + 35, or 36 cycles from the cycle in which the symbol is driven.
+
+A word that waits for its credit is sampled high at exactly edge X + 13. With 64 credits the link therefore runs at one word a cycle while each credit is sampled within 51 cycles (64 less 13) of the edge that takes its word.
 
 Estimate link (north edge, core_clk)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

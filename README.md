@@ -59,7 +59,7 @@ Sign-off's drop analysis of the top draws each partition's whole current, from t
 
 ## What is closed and what is open
 
-Closed: the specification and interface of both revisions (doc/), the review table with the changes made during closure (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size with the repairs of 24 December, the testbench (twelve runs within sign-off's limit, 100% line and branch coverage, three more runs played by name) and a slice bench of its own, synthesis, floorplans with a plain middle channel, power grids, scan chains through the partitions, clock trees, routing with no router violation, the routed ECO stage of the top, equivalence of every level's final netlist with its RTL, the merged GDS, the hand-off views of both revisions (`make handoff`), the ECO revision's RTL, bench and layout stage with 147 cells added or moved, and the sign-off of corr_slice, demod and corr_slice_eco on the repaired RTL.
+Closed: the specification and interface of both revisions (doc/), with the LLR latency derived stage by stage (interface description, LLR latency), the review table with the changes made during closure (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size with the repairs of 24 December, the testbench (twelve runs within sign-off's limit, 100% line and branch coverage, three more runs played by name) and a slice bench of its own, synthesis, floorplans with a plain middle channel, power grids, scan chains through the partitions, clock trees, routing with no router violation, the routed ECO stage of the top, equivalence of every level's final netlist with its RTL, the merged GDS, the hand-off views of both revisions (`make handoff`), the ECO revision's RTL, bench and layout stage with 147 cells added or moved, and the sign-off of corr_slice, demod and corr_slice_eco on the repaired RTL.
 
 Open, each with its figure and cause in signoff/pending or tb/README.rst:
 
@@ -70,7 +70,6 @@ Open, each with its figure and cause in signoff/pending or tb/README.rst:
 - The demod channel holds 17 repeaters of the nets that pass the demod to channel 3, and no logic (runs/top_channels.rst).
 - Mutant survivors: demod 9, 10, 12, 13, 96 and 98 and the top's listed ones are argued or left as listed misses in tb/README.rst. The demod passes the bars at 26 of 30 and 18 of 20, one mutant above the first bar.
 - The ramp's frequency of the first superframe after a cold start at a large carrier offset comes from the superframe in which the loop pulls in, and the model's test of that case now judges superframes 3 and 4 instead of 2 and 3 (specification, Frequency measurement; model/test_model.py).
-- The LLR latency figure of the interface (38 cycles) is the largest seen in the twelve runs, not one derived from the pipeline (tb/README.rst).
 - `make signoff` has not been run in one piece on the repaired RTL. It takes about six hours, nearly all of it two cores in the tops' drop analysis (runs/top_drop_time.rst).
 
 ## Building
