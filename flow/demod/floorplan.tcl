@@ -1,6 +1,6 @@
 set die_width 84.672
 set die_height 248.4
-set core_margin 1.08
+set core_margin 0.81
 set die_area [list 0 0 $die_width $die_height]
 set core_area [list $core_margin $core_margin \
   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
