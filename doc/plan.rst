@@ -270,7 +270,7 @@ Each level is sized from the planning figure of 0.137 um2 a cell, scan flops inc
      - 7,307
      - 380.856 x 18.36 (62.7%)
 
-The die is a 2:1 rectangle with the slice quad on the west, the band across its middle and the demod over the full height to the east, with three channels. Taking each outline equal to its core and a 2-um margin at the die edge, the 2:1 condition gives slices of 182.3 x 109.1 um, a band 19.4 um high, a demod of 78.6 x 237.6 um and a die of 483.1 x 241.6 um, about 484 x 242 um. Each partition then gets a 1.08-um core margin (four rows) for its pins and end caps, and all sizes are put on the grid below. The die comes to 490.32 x 245.16 um, and the band takes 62.7% because the 2:1 condition leaves it 18.36 um.
+The die is a 2:1 rectangle with the slice quad on the west, the band across its middle and the demod over the full height to the east, with three channels. Taking each outline equal to its core and a 2-um margin at the die edge, the 2:1 condition gives slices of 182.3 x 109.1 um, a band 19.4 um high, a demod of 78.6 x 237.6 um and a die of 483.1 x 241.6 um, about 484 x 242 um. Each partition then gets a core margin for its pins and end caps, 1.08 um (four rows) in the slice and 0.81 um (three rows) in the demod, and all sizes are put on the grid below. The demod's margin is the smaller one because its built outline is held to the die-area goal of 21,160 um2 while its cells grew with the drain and the frequency measurement, and three rows keep it within 62% +- 2 (63.8%, runs/repaired_rtl_layout.rst). The die comes to 490.32 x 245.16 um, and the band takes 62.7% because the 2:1 condition leaves it 18.36 um.
 
 These outlines rest on estimates. They are corrected after the first synthesis, and runs/ records the measured cell area of each level and the outlines recomputed from it.
 

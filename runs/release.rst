@@ -199,3 +199,36 @@ as on top-final-11, with the partitions' currents drawn at their centres
 gave no verdict and left no record. The demod's whole run on demod-final-10
 (the two demapper hold cells) failed its routing check on one M4
 corner-spacing marker and was stopped; that layout was taken back.
+
+The demod was then laid out again with a core margin of three rows
+(demod-final-11) and, after its whole run failed the routing check on one M4
+corner-spacing marker, with that net routed once more (demod-final-12;
+runs/repaired_rtl_layout.rst). The top was laid out on its views
+(top-final-17) and merged with demod-final-12. At commit 5588502 the demod ran
+whole with eight threads, and each top then ran every check but the drop
+analysis in one ``signoff run --record --only`` with six threads, while the
+drop analysis of each top ran in a run of its own (``--only ir``, one thread,
+its own ``--out``). The times are the longest check of each run:
+
+==============  =================  ========  ==============================================
+Level           Verdict            Time      Figures
+==============  =================  ========  ==============================================
+demod           PASS, 28           977 s     setup +12.7 ps, hold +11.4 ps, drop 0.85%,
+                                             63.9 mW
+flatfish        PARTIAL, 28        2,257 s   setup +3.2 ps, hold +12.1 ps, 376.0 mW;
+                passed, ir not               mutants 29 of 30 and 17 of 20
+                run
+flatfish_eco    PARTIAL, 29        2,267 s   setup +3.2 ps, hold +12.1 ps, 376.1 mW
+                passed, ir not
+                run
+==============  =================  ========  ==============================================
+
+::
+
+  SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PARTIAL flatfish (not signed off): 28 passed; not applicable: frozen, antenna, rebuilt, faults, record; not run: ir
+  SIGNOFF PARTIAL flatfish_eco (not signed off): 29 passed; not applicable: antenna, rebuilt, faults, record; not run: ir
+
+The first solver pass of both drop analyses read 3.94% on VDD, as on
+top-final-15 (signoff/pending). corr_slice and corr_slice_eco keep their
+whole runs at 66a962b, since the slice's layout and GDS are unchanged.

@@ -50,3 +50,4 @@ demod,demod-final-10,final,7.2,0.0,12.5,0,0,10958.6,74458,0.143,2026-12-24,63757
 flatfish,top-final-16,final,7.0,0.0,6.6,672,0,4275.1,27598,0.059,2026-12-24,6375770
 demod,demod-final-11,final,5.3,0.0,13.2,5,0,10936.8,74681,0.139,2026-12-24,5a10981
 flatfish,top-final-17,final,3.9,0.0,12.0,80,0,4222.6,27124,0.055,2026-12-24,5a10981
+demod,demod-final-12,final,5.3,0.0,13.2,5,0,10936.8,74681,0.139,2026-12-24,5588502

@@ -30,47 +30,47 @@ corr_slice_eco,timed_endpoints,28484
 corr_slice_eco,wire_length_um,289693
 demod,bench_cycles,21108
 demod,bench_symbols,21108
-demod,cell_area_um2,10958.6
-demod,core_area_um2,20317.8
+demod,cell_area_um2,10936.8
+demod,core_area_um2,20495.6
 demod,die_area_um2,21032.5
 demod,excepted_endpoints,0
 demod,exceptions,2
-demod,hold_slack_ns,0.012342
+demod,hold_slack_ns,0.011391
 demod,period_ns,0.6779
-demod,power_mw,64.4984
-demod,setup_slack_ns,0.013094
+demod,power_mw,63.9426
+demod,setup_slack_ns,0.012715
 demod,synth_cells,66059
 demod,timed_endpoints,46362
-demod,wire_length_um,371473
+demod,wire_length_um,366730
 flatfish,bench_cycles,21108
 flatfish,bench_symbols,21108
-flatfish,cell_area_um2,4275.32
+flatfish,cell_area_um2,4222.57
 flatfish,core_area_um2,126373
 flatfish,die_area_um2,128008
 flatfish,excepted_endpoints,33
 flatfish,exceptions,6
-flatfish,hold_slack_ns,0.007908
+flatfish,hold_slack_ns,0.012136
 flatfish,max_delays_ns,10.6779
 flatfish,period_ns,0.6779
-flatfish,power_mw,377.205
-flatfish,setup_slack_ns,0.006678
+flatfish,power_mw,375.962
+flatfish,setup_slack_ns,0.003195
 flatfish,symbol_rate_gbaud,1.47514
-flatfish,synth_cells,17136
-flatfish,timed_endpoints,23888
-flatfish,wire_length_um,227472
+flatfish,synth_cells,17289
+flatfish,timed_endpoints,23994
+flatfish,wire_length_um,220758
 flatfish_eco,bench_cycles,21108
 flatfish_eco,bench_symbols,21108
-flatfish_eco,cell_area_um2,4275.32
+flatfish_eco,cell_area_um2,4222.57
 flatfish_eco,core_area_um2,126373
 flatfish_eco,die_area_um2,128008
 flatfish_eco,excepted_endpoints,33
 flatfish_eco,exceptions,6
-flatfish_eco,hold_slack_ns,0.007908
+flatfish_eco,hold_slack_ns,0.012136
 flatfish_eco,max_delays_ns,10.6779
 flatfish_eco,period_ns,0.6779
-flatfish_eco,power_mw,377.31
-flatfish_eco,setup_slack_ns,0.006678
+flatfish_eco,power_mw,376.068
+flatfish_eco,setup_slack_ns,0.003195
 flatfish_eco,symbol_rate_gbaud,1.47514
-flatfish_eco,synth_cells,17136
-flatfish_eco,timed_endpoints,23888
-flatfish_eco,wire_length_um,227472
+flatfish_eco,synth_cells,17289
+flatfish_eco,timed_endpoints,23994
+flatfish_eco,wire_length_um,220758

@@ -4,9 +4,9 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 ![flatfish, routed](doc/images/flatfish.png)
 
-The picture is the routed top level of run top-final-15. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-9 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
+The picture is the routed top level of run top-final-17. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-12 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
 
-**Status: the RTL repairs of 24 December are laid out, and every partition is signed off on them: corr_slice, demod and the ECO revision's slice corr_slice_eco each gave SIGNOFF PASS in a whole `signoff run --record` at commit 66a962b (28, 28 and 29 checks, with lock compared and the outline's die_area_um2 goals in). Neither top is signed off. Their whole runs on top-final-15 at a8d8104 passed 26 checks each (flatfish_eco's gatesim after a rerun on a quiet machine), and were stopped in the drop analysis, which read 3.94% on VDD in its first solver pass, the fault of the command that signoff/pending lists. Flat timing of the hierarchy misses hold by 1.8 ps at FF in one delay model, inside the demod (open).** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The figures below come from slice-final-5 (the slice's layout is unchanged byte for byte since 2ecdf2a, and its rebuild at 66a962b gives the same DEF and GDS), demod-final-9 and top-final-15 (runs/runs.csv, runs/signoff.csv, runs/repaired_rtl_layout.rst). The repairs bring the reference scrambler's Q branch and the SOSF of EN 302 307-1 and EN 302 307-2 (with the SOSF index in SOSF_INDEX), keep a history read through a core reset, refuse a COMMIT whose header would cut the report window of the running superframe, let the demod drain its pipeline during input pauses, and give the pilot broadcast's ramp the carrier frequency measured over the previous superframe. The scripts of the earlier ECO stages (the top's routed stage in flow/eco.tcl and the ECO revision's slice stage in flow/corr_slice_eco/) are all still part of the build, so no script was retired.
+**Status: the RTL repairs of 24 December are laid out, and every partition is signed off on them. corr_slice and corr_slice_eco gave SIGNOFF PASS in whole `signoff run --record` runs at commit 66a962b (28 and 29 checks; the slice's layout has not changed since), and the demod's second layout, demod-final-12, gave SIGNOFF PASS in a whole run at 5588502 (28 checks, with lock compared and the outline's die_area_um2 goal in). Neither top is signed off. On top-final-17 at 5588502 each top passed every check but the drop analysis in one `signoff run --only` of all the others (28 and 29 checks, SIGNOFF PARTIAL), and the drop analysis, run on its own, read 3.94% on VDD in its first solver pass, the fault of the command that signoff/pending lists. Flat timing of the hierarchy has no negative slack in either delay model (hold +0.5 ps at FF).** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The figures below come from slice-final-5 (the slice's layout is unchanged byte for byte since 2ecdf2a, and its rebuild at 66a962b gives the same DEF and GDS), demod-final-12 and top-final-17, whose merged GDS holds demod-final-12 (runs/runs.csv, runs/signoff.csv, runs/repaired_rtl_layout.rst). The repairs bring the reference scrambler's Q branch and the SOSF of EN 302 307-1 and EN 302 307-2 (with the SOSF index in SOSF_INDEX), keep a history read through a core reset, refuse a COMMIT whose header would cut the report window of the running superframe, let the demod drain its pipeline during input pauses, and give the pilot broadcast's ramp the carrier frequency measured over the previous superframe. The scripts of the earlier ECO stages (the top's routed stage in flow/eco.tcl and the ECO revision's slice stage in flow/corr_slice_eco/) are all still part of the build, so no script was retired.
 
 ## Targets and results
 
@@ -14,29 +14,29 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (whole run at 66a962b) | PASS, 28 checks (whole run at 66a962b) | not signed off: the whole run at 66a962b passed 26 checks, drc, lvs, slack, clocks, equiv, gatesim, bench, mutants and coverage among them, and was stopped in the drop analysis (open, fault of the command) |
-| core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +13.2 ps (sign-off, demod-final-9) | +10.8 ps (sign-off, top-final-15, est_ready to the estimate report's output gate); +9.1 ps in the flow's own report |
-| hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +12.7 ps (sign-off) | +11.3 ps (sign-off) |
-| Placed setup, SS | -34 ps or better | +20.3 ps (placement) | +17.7 ps (placement) | +17.7 ps (placement) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (whole run at 66a962b) | PASS, 28 checks (whole run at 5588502) | not signed off: every other check passed at 5588502 (28, drc, lvs, levels, slack, clocks, equiv, gatesim, bench, mutants and coverage among them), and the drop analysis is open (fault of the command) |
+| core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +12.7 ps (sign-off, demod-final-12) | +3.2 ps (sign-off, top-final-17, est_ready to the estimate report's output gate); +3.9 ps in the flow's own report |
+| hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +11.4 ps (sign-off) | +12.1 ps (sign-off) |
+| Placed setup, SS | -34 ps or better | +20.3 ps (placement) | +15.3 ps (placement) | -6.6 ps (placement) |
 | cfg_clk | 1355.8 ps, synchronous | not used | not used | passes in the sign-off run |
 | Port budgets and port clock skew | sym_ 280, llr_ 300, est_ 340, axi_ 600 ps; 5% of the period | pass | pass | pass in the sign-off run (the ECO stage balances the port registers' clocks) |
 | Carrier loop | at most 10 cycles | | 9 (proportional), 10 (integral), scripts/loop_latency_check; the loop steps once for each symbol whatever the gaps | |
-| SLVT share | at most 35% | 12.0% | 14.3% | 5.0% |
+| SLVT share | at most 35% | 12.0% | 13.9% | 5.5% |
 | Outline | 2:1, long side east-west | 187.92 x 112.32 um | 84.67 x 248.40 um | 505.98 x 252.99 um |
 | Die area (goal from the RTL freeze) | 21,210, 21,160 and 128,100 um2 | 21,107 um2 (sign-off) | 21,033 um2 (sign-off) | 128,008 um2 (outline, unchanged) |
-| Starting utilization | 60% slice, 62% demod | 60.3% | 62.1% | band 32.4%, at most 60%, its size set by the outline (plan, Top level) |
-| Channels | at most 12 um, plain | | | 11.98 um; the middle channel holds no cell, the demod channel 17 repeaters and no logic (scripts/check_floorplan.tcl on top-final-15) |
+| Starting utilization | 60% slice, 62% demod | 60.3% | 63.8% (core margin 0.81 um) | band 32.6%, at most 60%, its size set by the outline (plan, Top level) |
+| Channels | at most 12 um, plain | | | 11.98 um; the middle channel holds no cell, the demod channel 15 repeaters and no logic (scripts/check_floorplan.tcl on top-final-17) |
 | Routing layers | M1 to M6, top M1 to M7 | M6 | M6 | M7, 0 nets on 2,636 reserved M7 tracks |
-| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.99% (sign-off) | open, fault of the command (signoff/pending): the whole run on top-final-15 read 3.94% on VDD in its first solver pass; 0.775% at the partitions' pins by scripts/partition_drop.py |
+| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.85% (sign-off) | open, fault of the command (signoff/pending): `--only ir` on top-final-17 read 3.94% on VDD in its first solver pass; 0.775% at the partitions' pins by scripts/partition_drop.py |
 | Throughput | at least 1.4 Gbaud | | | 1.475 Gbaud (21,108 symbols in 21,108 cycles) |
-| Placed cells | about 272,000 in all | 47,482 | 74,456 | 30,800, so 295,184 in all |
-| Clock insertion, SS | about 200 ps in a partition | 248 to 262 ps, skew 14 ps | 240 to 257 ps, skew 17 ps | 639 to 674 ps, skew 35 ps (scripts/clock_report, top-final-15; port skew 22.9 ps in sign-off against 33.9) |
+| Placed cells | about 272,000 in all | 47,482 | 74,681 | 27,124, so 291,733 in all |
+| Clock insertion, SS | about 200 ps in a partition | 248 to 262 ps, skew 14 ps | 251 to 270 ps, skew 20 ps | 629 to 675 ps, skew 26 ps on core_clk (scripts/clock_report, top-final-17; port skew 8.3 ps in sign-off against 33.9) |
 | Scan | full scan, 4 chains a partition, 8 + 1 at the top | 4 chains shift | 4 chains shift | 9 chains shift, 44,224 flops through the partitions (scripts/scan_shift_check) |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (with the slice bench) | 26 of 30, 18 of 20 (survivors in tb/README.rst) | pass (the whole run's mutants check, 2 of 2 items; survivors in tb/README.rst) |
-| Flat timing across the hierarchy | no negative slack, both delay models | | | open: hold -1.8 ps at FF in the joint-input model inside the demod's demapper (make flat-timing); setup +12.2 ps at SS, and the tables model passes (runs/repaired_rtl_layout.rst) |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (with the slice bench) | 26 of 30, 18 of 20 (survivors in tb/README.rst) | 29 of 30, 17 of 20 (survivors in tb/README.rst) |
+| Flat timing across the hierarchy | no negative slack, both delay models | | | pass: joint-input model setup +4.7 ps at SS, hold +0.5 ps at FF (make flat-timing); tables model +6.6 ps and +8.9 ps (make flat-timing-tables), on sign-off's parasitics of demod-final-12 and top-final-17 |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
 
-runs/runs.csv has every run, and the records beside it say what each one decided. DELAY_TAPS is 8, set from the first synthesis (runs/synth_first.rst). The RTL and the hold, slew and ECO buffers have grown since, so the placed total is 8.5% over the planned 272,000. The demod's drain and frequency measurement added about 1,100 cells (74,456 against 73,321 at demod-final-8), and its clock leaves now take 40 registers, which keeps its tree at six levels (runs/repaired_rtl_layout.rst).
+runs/runs.csv has every run, and the records beside it say what each one decided. DELAY_TAPS is 8, set from the first synthesis (runs/synth_first.rst). The RTL and the hold, slew and ECO buffers have grown since, so the placed total is 7.3% over the planned 272,000. The demod's drain and frequency measurement added about 1,400 cells (74,681 against 73,321 at demod-final-8). Its clock leaves now take 40 registers, which keeps its tree at six levels, and its core margin is three rows, which holds its start within 62% +- 2 in the same outline (runs/repaired_rtl_layout.rst).
 
 ## The ECO revision
 
@@ -44,9 +44,9 @@ The functional ECO saturates the slice's superframe sums with convergent roundin
 
 | Target | Limit | corr_slice_eco | flatfish_eco |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (whole run at 66a962b); `--release` passed 30 checks at 1a52a49, before the repairs | not signed off: the whole run at a8d8104 passed 26 checks, its gatesim found no verdict within 20 minutes for one run on the loaded machine and passed 24 of 24 in `--only gatesim` afterwards, and it was stopped in the drop analysis (open, the base top's tool fault) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (whole run at 66a962b); `--release` passed 30 checks at 1a52a49, before the repairs | not signed off: every other check passed at 5588502 (29), and the drop analysis is open (the base top's tool fault) |
 | Cells added or moved | at most 300 | 147 (128 added, 19 moved; 2 removed, 18 resized), by scripts/eco_cell_count and the goal in sign-off | 0 (the top's DEF is the base's) |
-| core_clk setup, SS / hold, FF | as the base | +10.0 ps / +8.8 ps (sign-off) | +10.8 ps / +11.3 ps (sign-off, the top's DEF is the base's) |
+| core_clk setup, SS / hold, FF | as the base | +10.0 ps / +8.8 ps (sign-off) | +3.2 ps / +12.1 ps (sign-off, the top's DEF is the base's) |
 | Equivalence with the patched RTL | proved | both proofs pass (`make lec-corr_slice_eco`) | |
 | Scan | new flops on existing chains and clock leaves | 4 chains of 1679, 1679, 1678, 1681 flops shift; both new flops on an existing leaf | |
 | ECO bench | directed overflow, rounding and flag cases | 12 of 12 runs pass (`make eco-bench` on the repaired RTL), and every run that checks a report fails on the base RTL (`make eco-bench-base-rtl`); mutants 30 of 30 and 20 of 20 in the whole run at 66a962b | |
@@ -59,18 +59,18 @@ Sign-off's drop analysis of the top draws each partition's whole current, from t
 
 ## What is closed and what is open
 
-Closed: the specification and interface of both revisions (doc/), with the LLR latency derived stage by stage (interface description, LLR latency), the review table with the changes made during closure (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size with the repairs of 24 December, the testbench (twelve runs within sign-off's limit, 100% line and branch coverage, three more runs played by name) and a slice bench of its own, synthesis, floorplans with a plain middle channel, power grids, scan chains through the partitions, clock trees, routing with no router violation, the routed ECO stage of the top, equivalence of every level's final netlist with its RTL, the merged GDS, the hand-off views of both revisions (`make handoff`), the ECO revision's RTL, bench and layout stage with 147 cells added or moved, and the sign-off of corr_slice, demod and corr_slice_eco on the repaired RTL.
+Closed: the specification and interface of both revisions (doc/), with the LLR latency derived stage by stage (interface description, LLR latency), the review table with the changes made during closure (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size with the repairs of 24 December, the testbench (twelve runs within sign-off's limit, 100% line and branch coverage, three more runs played by name) and a slice bench of its own, synthesis, floorplans with a plain middle channel, power grids, scan chains through the partitions, clock trees, routing with no router violation, the routed ECO stage of the top, equivalence of every level's final netlist with its RTL, the merged GDS, the hand-off views of both revisions (`make handoff`), the ECO revision's RTL, bench and layout stage with 147 cells added or moved, the sign-off of corr_slice, demod and corr_slice_eco on the repaired RTL, and flat timing of the hierarchy in both delay models.
 
 Open, each with its figure and cause in signoff/pending or tb/README.rst:
 
-- flatfish and flatfish_eco: not signed off. Their whole runs at a8d8104 passed every check that ended and were stopped in the drop analysis, which draws each partition's current at one node at its centre (flatfish:ir:drop/* and flatfish_eco:ir:drop/* in signoff/pending, a fault of the command, 3.94% on VDD in the first solver pass on top-final-15). scripts/partition_drop.py stands in, at 0.775%.
-- Flat timing of the hierarchy: hold -1.8 ps at FF in the joint-input model on two demapper endpoints inside the demod (make flat-timing). Two delay cells mended it in the flow but left one M4 corner-spacing violation in the demod's sign-off, so they were taken back (runs/repaired_rtl_layout.rst).
-- The demod's starting utilization is 64.4% against 62% within 2 points (floorplan/demod/utilization/start in signoff/pending).
+- flatfish and flatfish_eco: not signed off. On top-final-17 at 5588502 every check but the drop analysis passed, and the drop analysis draws each partition's current at one node at its centre (flatfish:ir:drop/* and flatfish_eco:ir:drop/* in signoff/pending, a fault of the command, 3.94% on VDD in the first solver pass). scripts/partition_drop.py stands in, at 0.775%.
 - Release 1.0 is not made, because the tops are not signed off (runs/release.rst).
-- The demod channel holds 17 repeaters of the nets that pass the demod to channel 3, and no logic (runs/top_channels.rst).
+- The demod channel holds 15 repeaters of the nets that pass the demod to channel 3, and no logic (runs/top_channels.rst).
 - Mutant survivors: demod 9, 10, 12, 13, 96 and 98 and the top's 13, 90, 94 and 110 are argued in tb/README.rst, each either equivalent or shown only by an undefined input. The demod passes the bars at 26 of 30 and 18 of 20, and the first bar needs 26, so one more survivor there fails it.
 - The ramp's frequency of the first superframe after a cold start at a large carrier offset comes from the superframe in which the loop pulls in, and the model's test of that case now judges superframes 3 and 4 instead of 2 and 3 (specification, Frequency measurement; model/test_model.py).
 - `make signoff` has not been run in one piece on the repaired RTL. It takes about six hours, nearly all of it two cores in the tops' drop analysis (runs/top_drop_time.rst).
+
+The top's setup margin at sign-off is thin: +3.2 ps on est_ready to the estimate report's output gate, the same path that gave +10.8 ps on top-final-15. Its cause in the new layout was not studied.
 
 ## Building
 
