@@ -78,7 +78,7 @@ The flow needs the tools in tools/README.rst (which also says which tool runs ea
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the runs played by name (`bench-extra`: ramp, scrambler and sosf), the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at b242794, with `env -i` (no HOME but a PATH) and THREADS=3, `.ci/run` passed in 1,228 s (`FLOW GATE PASS: 0 unlisted misses`); at a8d8104 it had failed only in its flow gate, on the demod's starting utilization, which signoff/pending lists since 014e1de |
+| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the runs played by name (`bench-extra`: ramp, scrambler and sosf), the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at 8ee17e5, with `env -i` (no HOME but a PATH) and THREADS=3, `.ci/run` passed in 1,292 s (`FLOW GATE PASS: 0 unlisted misses`), with the demod's starting utilization passing at 63.8% |
 | `make final-LEVEL` | synthesis to merged GDS of corr_slice, demod or flatfish |
 | `make views-LEVEL` | a partition's abstract LEF and Liberty at SS, TT and FF |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` with `--record` on the three partitions side by side and on the two tops together, then the project's own checks and the ECO's cell count. Not run in one piece on the repaired RTL: its steps were run one by one on the build of 66a962b (partitions' whole runs 1,306 to 1,646 s side by side, runs/release.rst) |
