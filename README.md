@@ -70,7 +70,7 @@ Open, each with its figure and cause in signoff/pending or tb/README.rst:
 - The ramp's frequency of the first superframe after a cold start at a large carrier offset comes from the superframe in which the loop pulls in, and the model's test of that case now judges superframes 3 and 4 instead of 2 and 3 (specification, Frequency measurement; model/test_model.py).
 - `make signoff` has not been run in one piece on the repaired RTL. It takes about six hours, nearly all of it two cores in the tops' drop analysis (runs/top_drop_time.rst).
 
-The top's setup margin at sign-off is thin: +3.2 ps on est_ready to the estimate report's output gate, the same path that gave +10.8 ps on top-final-15. Its cause in the new layout was not studied.
+The top's setup margin at sign-off is thin: +3.2 ps on est_ready to the estimate report's output gate, the same path that gave +10.8 ps on top-final-15. The gate is clocked 148 ps ahead of the port registers that the input budget counts from (139 ps on top-final-15), and its data path is 123 ps (127 ps), both at SS in sign-off's reports.
 
 ## Building
 
