@@ -10,7 +10,7 @@ The picture is the routed top level of run top-final-17. The four slices (R0, MY
 
 ## Targets and results
 
-Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and the specification's uncertainties. "Sign-off" marks a figure of a whole `signoff run`, "flow" one of the flow's own report. A figure that passes an SRAM macro rests on its typical-only timing view with a 10% derate and is an estimate. The RTL was frozen at commit 36020e8 and has three later changes: the top's scan chains run through the partitions (ba68d69, called for by the top's equivalence check), the equalizer wires the bits that its carry-save tree leaves constant instead of registering them (c4114f2, runs/equalizer_constant_flops.rst), and the repairs of 24 December in the demod and the top (merged at 1c7a78e and before).
+Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and the specification's uncertainties. "Sign-off" marks a figure of a whole `signoff run` (at the tops, of the run of every check but the drop analysis), "flow" one of the flow's own report. A figure that passes an SRAM macro rests on its typical-only timing view with a 10% derate and is an estimate. The RTL was frozen at commit 36020e8 and has three later changes: the top's scan chains run through the partitions (ba68d69, called for by the top's equivalence check), the equalizer wires the bits that its carry-save tree leaves constant instead of registering them (c4114f2, runs/equalizer_constant_flops.rst), and the repairs of 24 December in the demod and the top (merged at 1c7a78e and before).
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
@@ -34,7 +34,7 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 | Scan | full scan, 4 chains a partition, 8 + 1 at the top | 4 chains shift | 4 chains shift | 9 chains shift, 44,224 flops through the partitions (scripts/scan_shift_check) |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (with the slice bench) | 26 of 30, 18 of 20 (survivors in tb/README.rst) | 29 of 30, 17 of 20 (survivors in tb/README.rst) |
 | Flat timing across the hierarchy | no negative slack, both delay models | | | pass: joint-input model setup +4.7 ps at SS, hold +0.5 ps at FF (make flat-timing); tables model +6.6 ps and +8.9 ps (make flat-timing-tables), on sign-off's parasitics of demod-final-12 and top-final-17 |
-| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
+| Coverage | 90% of lines and branches | 100%, 100% | 99.7%, 99.5% (646 of 648 lines, 220 of 221 branches) | 99.9%, 99.8% (1,492 of 1,494, 502 of 503) |
 
 runs/runs.csv has every run, and the records beside it say what each one decided. DELAY_TAPS is 8, set from the first synthesis (runs/synth_first.rst). The RTL and the hold, slew and ECO buffers have grown since, so the placed total is 7.3% over the planned 272,000. The demod's drain and frequency measurement added about 1,400 cells (74,681 against 73,321 at demod-final-8). Its clock leaves now take 40 registers, which keeps its tree at six levels, and its core margin is three rows, which holds its start within 62% +- 2 in the same outline (runs/repaired_rtl_layout.rst).
 
@@ -59,7 +59,7 @@ Sign-off's drop analysis of the top draws each partition's whole current, from t
 
 ## What is closed and what is open
 
-Closed: the specification and interface of both revisions (doc/), with the LLR latency derived stage by stage (interface description, LLR latency), the review table with the changes made during closure (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size with the repairs of 24 December, the testbench (twelve runs within sign-off's limit, 100% line and branch coverage, three more runs played by name) and a slice bench of its own, synthesis, floorplans with a plain middle channel, power grids, scan chains through the partitions, clock trees, routing with no router violation, the routed ECO stage of the top, equivalence of every level's final netlist with its RTL, the merged GDS, the hand-off views of both revisions (`make handoff`), the ECO revision's RTL, bench and layout stage with 147 cells added or moved, the sign-off of corr_slice, demod and corr_slice_eco on the repaired RTL, and flat timing of the hierarchy in both delay models.
+Closed: the specification and interface of both revisions (doc/), with the LLR latency derived stage by stage (interface description, LLR latency), the review table with the changes made during closure (doc/design_review.rst), the bit-exact reference model and its cases, the RTL of every unit at full size with the repairs of 24 December, the testbench (twelve runs within sign-off's limit, at least 99.5% line and branch coverage at every level, three more runs played by name) and a slice bench of its own, synthesis, floorplans with a plain middle channel, power grids, scan chains through the partitions, clock trees, routing with no router violation, the routed ECO stage of the top, equivalence of every level's final netlist with its RTL, the merged GDS, the hand-off views of both revisions (`make handoff`), the ECO revision's RTL, bench and layout stage with 147 cells added or moved, the sign-off of corr_slice, demod and corr_slice_eco on the repaired RTL, and flat timing of the hierarchy in both delay models.
 
 Open, each with its figure and cause in signoff/pending or tb/README.rst:
 
