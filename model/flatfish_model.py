@@ -617,8 +617,8 @@ class Flatfish:
             chip = int(layout.chip[position])
             period = int(layout.field[position])
             if period == 0 and chip == 0:
-                # stat_freq already holds the integrator of this superframe's marked symbol,
-                # which passed the loop at least 270 symbols earlier
+                # stat_freq already holds the mean step of the span that this superframe's
+                # marked symbol closed when it passed the loop, at least 270 symbols earlier
                 self.ramp_step = self.demod.stat_freq & MASK24
                 self.ramp_phase = 0
                 self.ramp_running = True

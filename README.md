@@ -67,7 +67,6 @@ Open, each with its figure and cause in signoff/pending or tb/README.rst:
 - Release 1.0 is not made, because the tops are not signed off (runs/release.rst).
 - The demod channel holds 15 repeaters of the nets that pass the demod to channel 3, and no logic (runs/top_channels.rst).
 - Mutant survivors: demod 9, 10, 12, 13, 96 and 98 and the top's 13, 90, 94 and 110 are argued in tb/README.rst, each either equivalent or shown only by an undefined input. The demod passes the bars at 26 of 30 and 18 of 20, and the first bar needs 26, so one more survivor there fails it.
-- The ramp's frequency of the first superframe after a cold start at a large carrier offset comes from the superframe in which the loop pulls in, and the model's test of that case now judges superframes 3 and 4 instead of 2 and 3 (specification, Frequency measurement; model/test_model.py).
 - `make signoff` has not been run in one piece on the repaired RTL. It takes about six hours, nearly all of it two cores in the tops' drop analysis (runs/top_drop_time.rst).
 
 The top's setup margin at sign-off is thin: +3.2 ps on est_ready to the estimate report's output gate, the same path that gave +10.8 ps on top-final-15. The gate is clocked 148 ps ahead of the port registers that the input budget counts from (139 ps on top-final-15), and its data path is 123 ps (127 ps), both at SS in sign-off's reports.
