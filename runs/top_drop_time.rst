@@ -91,3 +91,21 @@ the same node figure as before::
 
 The time between the solver's passes, not the passes themselves (each under a
 minute), sets the length, as the table above says.
+
+Whole runs of 25 December
+-------------------------
+
+Whole runs of flatfish and flatfish_eco (``make -j 2 signoff-flatfish
+signoff-flatfish_eco``, ``-j 7`` each, from f9323c6 on top-final-17 with
+demod-final-12, the partitions' runs of 5588502 and 66a962b in place)
+started at 00:52 UTC. Every check that ran beside the analysis had passed
+by 01:30 (26 at flatfish and 27 at flatfish_eco, drc last at 2,229 s);
+levels, goals and record had not run. The solver's files of flatfish came at::
+
+  ir/VDD.log   01:01   Percentage drop  : 3.94 %
+  ir/VDD.log   03:24   Percentage drop  : 2.06 %   (u_slice0 centre, M1)
+  ir/VSS.log   04:04   Percentage drop  : 5.25 %   (u_slice2 centre, M1)
+
+and those of flatfish_eco within two minutes of them, with 5.26% on VSS.
+As on 23 December the hours lie between the passes, and the analysis had
+not ended 4 h 53 min after the start, when this section was written.
