@@ -105,7 +105,11 @@ levels, goals and record had not run. The solver's files of flatfish came at::
   ir/VDD.log   01:01   Percentage drop  : 3.94 %
   ir/VDD.log   03:24   Percentage drop  : 2.06 %   (u_slice0 centre, M1)
   ir/VSS.log   04:04   Percentage drop  : 5.25 %   (u_slice2 centre, M1)
+  ir/VSS.log   06:12   Percentage drop  : 2.51 %
 
-and those of flatfish_eco within two minutes of them, with 5.26% on VSS.
-As on 23 December the hours lie between the passes, and the analysis had
-not ended 4 h 53 min after the start, when this section was written.
+and the first three of flatfish_eco within two minutes of them, with 5.26%
+on VSS. The figures are those of the 23 December run, which ended at 2.06%
+and 2.51%. As then, the hours lie between the passes (2 h 23 min and
+2 h 8 min), and the analysis had not ended 5 h 30 min after the start, when
+this section was written; the runs were stopped at the end of the working
+session, so levels, goals and record did not run.

@@ -6,7 +6,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-17. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-12 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
 
-**Status: the RTL repairs of 24 December are laid out, and every partition is signed off on them. corr_slice and corr_slice_eco gave SIGNOFF PASS in whole `signoff run --record` runs at commit 66a962b (28 and 29 checks; the slice's layout has not changed since), and the demod's second layout, demod-final-12, gave SIGNOFF PASS in a whole run at 5588502 (28 checks, with lock compared and the outline's die_area_um2 goal in). Neither top is signed off. On top-final-17 at 5588502 each top passed every check but the drop analysis in one `signoff run --only` of all the others (28 and 29 checks, SIGNOFF PARTIAL), and the drop analysis, run on its own, read 3.94% on VDD in its first solver pass, the fault of the command that signoff/pending lists. Whole runs of both tops from f9323c6 (25 December, the same design files as this commit) passed every check that ran beside the drop analysis (26 and 27), whose solver passes read 3.94% and 2.06% on VDD and 5.25% on VSS at u_slice0's and u_slice2's centre nodes, and had not ended when this commit was made (runs/top_drop_time.rst). Flat timing of the hierarchy has no negative slack in either delay model (hold +0.5 ps at FF).** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The figures below come from slice-final-5 (the slice's layout is unchanged byte for byte since 2ecdf2a, and its rebuild at 66a962b gives the same DEF and GDS), demod-final-12 and top-final-17, whose merged GDS holds demod-final-12 (runs/runs.csv, runs/signoff.csv, runs/repaired_rtl_layout.rst). The repairs bring the reference scrambler's Q branch and the SOSF of EN 302 307-1 and EN 302 307-2 (with the SOSF index in SOSF_INDEX), keep a history read through a core reset, refuse a COMMIT whose header would cut the report window of the running superframe, let the demod drain its pipeline during input pauses, and give the pilot broadcast's ramp the carrier frequency measured over the previous superframe. The scripts of the earlier ECO stages (the top's routed stage in flow/eco.tcl and the ECO revision's slice stage in flow/corr_slice_eco/) are all still part of the build, so no script was retired.
+**Status: the RTL repairs of 24 December are laid out, and every partition is signed off on them. corr_slice and corr_slice_eco gave SIGNOFF PASS in whole `signoff run --record` runs at commit 66a962b (28 and 29 checks; the slice's layout has not changed since), and the demod's second layout, demod-final-12, gave SIGNOFF PASS in a whole run at 5588502 (28 checks, with lock compared and the outline's die_area_um2 goal in). Neither top is signed off. On top-final-17 at 5588502 each top passed every check but the drop analysis in one `signoff run --only` of all the others (28 and 29 checks, SIGNOFF PARTIAL), and the drop analysis, run on its own, read 3.94% on VDD in its first solver pass, the fault of the command that signoff/pending lists. Whole runs of both tops from f9323c6 (25 December, the same design files as this commit) passed every check that ran beside the drop analysis (26 and 27), whose solver passes read 3.94% and 2.06% on VDD and 5.25% and 2.51% on VSS at u_slice0's and u_slice2's centre nodes, as on top-final-12, and had not ended when the runs were stopped at the end of the working session (runs/top_drop_time.rst). Flat timing of the hierarchy has no negative slack in either delay model (hold +0.5 ps at FF).** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The figures below come from slice-final-5 (the slice's layout is unchanged byte for byte since 2ecdf2a, and its rebuild at 66a962b gives the same DEF and GDS), demod-final-12 and top-final-17, whose merged GDS holds demod-final-12 (runs/runs.csv, runs/signoff.csv, runs/repaired_rtl_layout.rst). The repairs bring the reference scrambler's Q branch and the SOSF of EN 302 307-1 and EN 302 307-2 (with the SOSF index in SOSF_INDEX), keep a history read through a core reset, refuse a COMMIT whose header would cut the report window of the running superframe, let the demod drain its pipeline during input pauses, and give the pilot broadcast's ramp the carrier frequency measured over the previous superframe. The scripts of the earlier ECO stages (the top's routed stage in flow/eco.tcl and the ECO revision's slice stage in flow/corr_slice_eco/) are all still part of the build, so no script was retired.
 
 ## Targets and results
 
@@ -14,7 +14,7 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 
 | Target | Limit | corr_slice | demod | flatfish |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (whole run at 66a962b) | PASS, 28 checks (whole run at 5588502) | not signed off: every other check passed at 5588502 (28, drc, lvs, levels, slack, clocks, equiv, gatesim, bench, mutants and coverage among them), and the drop analysis is open (fault of the command); the whole run from f9323c6 (25 December) read 2.06% on VDD and 5.25% on VSS in its solver passes and had not ended |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks (whole run at 66a962b) | PASS, 28 checks (whole run at 5588502) | not signed off: every other check passed at 5588502 (28, drc, lvs, levels, slack, clocks, equiv, gatesim, bench, mutants and coverage among them), and the drop analysis is open (fault of the command); the whole run from f9323c6 (25 December) read 2.06% on VDD and 2.51% on VSS in its last solver passes (limit 1.5%) and was stopped before it ended |
 | core_clk setup, SS | 677.9 ps, 20 ps uncertainty | +18.4 ps (sign-off, slice-final-5) | +12.7 ps (sign-off, demod-final-12) | +3.2 ps (sign-off, top-final-17, est_ready to the estimate report's output gate); +3.9 ps in the flow's own report |
 | hold, FF | 8 ps uncertainty | +8.9 ps (sign-off) | +11.4 ps (sign-off) | +12.1 ps (sign-off) |
 | Placed setup, SS | -34 ps or better | +20.3 ps (placement) | +15.3 ps (placement) | -6.6 ps (placement) |
@@ -27,7 +27,7 @@ Setup and hold are worst slacks over both modes at SS and FF, with 5% OCV and th
 | Starting utilization | 60% slice, 62% demod | 60.3% | 63.8% (core margin 0.81 um) | band 32.6%, at most 60%, its size set by the outline (plan, Top level) |
 | Channels | at most 12 um, plain | | | 11.98 um; the middle channel holds no cell, the demod channel 15 repeaters and no logic (scripts/check_floorplan.tcl on top-final-17) |
 | Routing layers | M1 to M6, top M1 to M7 | M6 | M6 | M7, 0 nets on 2,636 reserved M7 tracks |
-| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.85% (sign-off) | open, fault of the command (signoff/pending): `--only ir` on top-final-17 read 3.94% on VDD in its first solver pass, and the whole run of 25 December 2.06% on VDD and 5.25% on VSS in later passes; 0.775% at the partitions' pins by scripts/partition_drop.py |
+| Static IR drop | 1.0% partition, 1.5% top | 0.75% (sign-off) | 0.85% (sign-off) | open, fault of the command (signoff/pending): `--only ir` on top-final-17 read 3.94% on VDD in its first solver pass, and the whole run of 25 December 2.06% on VDD and 2.51% on VSS in later passes; 0.775% at the partitions' pins by scripts/partition_drop.py |
 | Throughput | at least 1.4 Gbaud | | | 1.475 Gbaud (21,108 symbols in 21,108 cycles) |
 | Placed cells | about 272,000 in all | 47,482 | 74,681 | 27,124, so 291,733 in all |
 | Clock insertion, SS | about 200 ps in a partition | 248 to 262 ps, skew 14 ps | 251 to 270 ps, skew 20 ps | 629 to 675 ps, skew 26 ps on core_clk (scripts/clock_report, top-final-17; port skew 8.3 ps in sign-off against 33.9) |
@@ -44,7 +44,7 @@ The functional ECO saturates the slice's superframe sums with convergent roundin
 
 | Target | Limit | corr_slice_eco | flatfish_eco |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (whole run at 66a962b); `--release` passed 30 checks at 1a52a49, before the repairs | not signed off: every other check passed at 5588502 (29), and the drop analysis is open (the base top's tool fault); the whole run from f9323c6 (25 December) read 2.06% on VDD and 5.26% on VSS in its solver passes and had not ended |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks (whole run at 66a962b); `--release` passed 30 checks at 1a52a49, before the repairs | not signed off: every other check passed at 5588502 (29), and the drop analysis is open (the base top's tool fault); the whole run from f9323c6 (25 December) read 2.06% on VDD and 5.26% on VSS in its solver passes and was stopped before it ended |
 | Cells added or moved | at most 300 | 147 (128 added, 19 moved; 2 removed, 18 resized), by scripts/eco_cell_count and the goal in sign-off | 0 (the top's DEF is the base's) |
 | core_clk setup, SS / hold, FF | as the base | +10.0 ps / +8.8 ps (sign-off) | +3.2 ps / +12.1 ps (sign-off, the top's DEF is the base's) |
 | Equivalence with the patched RTL | proved | both proofs pass (`make lec-corr_slice_eco`) | |
@@ -63,7 +63,7 @@ Closed: the specification and interface of both revisions (doc/), with the LLR l
 
 Open, each with its figure and cause in signoff/pending or tb/README.rst:
 
-- flatfish and flatfish_eco: not signed off. On top-final-17 at 5588502 every check but the drop analysis passed, and the drop analysis draws each partition's current at one node at its centre (flatfish:ir:drop/* and flatfish_eco:ir:drop/* in signoff/pending, a fault of the command, 3.94% on VDD in the first solver pass, then 2.06% on VDD and 5.25% on VSS in the whole run of 25 December, which had not ended at this commit). scripts/partition_drop.py stands in, at 0.775%.
+- flatfish and flatfish_eco: not signed off. On top-final-17 at 5588502 every check but the drop analysis passed, and the drop analysis draws each partition's current at one node at its centre (flatfish:ir:drop/* and flatfish_eco:ir:drop/* in signoff/pending, a fault of the command, 3.94% on VDD in the first solver pass, then 2.06% on VDD and 2.51% on VSS in the whole run of 25 December, stopped before it ended). scripts/partition_drop.py stands in, at 0.775%.
 - Release 1.0 is not made, because the tops are not signed off (runs/release.rst).
 - The demod channel holds 15 repeaters of the nets that pass the demod to channel 3, and no logic (runs/top_channels.rst).
 - Mutant survivors: demod 9, 10, 12, 13, 96 and 98 and the top's 13, 90, 94 and 110 are argued in tb/README.rst, each either equivalent or shown only by an undefined input. The demod passes the bars at 26 of 30 and 18 of 20, and the first bar needs 26, so one more survivor there fails it.
