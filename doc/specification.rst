@@ -208,7 +208,7 @@ stat_freq is the loop's mean phase step over the span from one marked symbol to 
 
 v is zero before the first symbol. A sum S and a count N are zero after reset. Every symbol n that enters the loop adds v_(n-3) to S and 1 to N. A marked symbol does so only after it has closed the span: if N is above zero, stat_freq takes the magnitude of S divided by N, rounded down and given the sign of S, and then S and N restart from zero. stat_freq is zero after reset. The new value is in place 26 cycles after the marked symbol enters the loop, long before the first pilot symbol of its superframe reaches the top.
 
-A single sample of f is off by tens of units at the default loop settings, and from KI_SHIFT 16 up the floor of E >>> KI_SHIFT biases it by hundreds. Over a 612,540-symbol superframe such an error turns the ramp by several radians. The mean step over a superframe is off by the loop's phase jitter divided by the span. The quarter turns are left out because the first of them after a cold start corrects the start phase, not the frequency. Over the first span after a cold start the loop's steps also remove the start phase error that the quarter turn leaves, up to an eighth of a turn (2^21) either way. The next superframe's F can therefore be off by up to 2^21 / N in either direction on top of that jitter term, at any carrier offset, where N is that span's count. Its ramp then drifts by at most an eighth of a turn over that superframe, which keeps at least sin(x) / x at x = pi/8, 0.97, of the coherent sums, and the ramp is right from the superframe after that.
+A single sample of f is off by tens of units at the default loop settings, and from KI_SHIFT 16 up the floor of E >>> KI_SHIFT biases it by hundreds. Over a 612,540-symbol superframe such an error turns the ramp by several radians. The mean step over a superframe is off by the loop's phase jitter divided by the span. The quarter turns are left out because the first of them after a cold start corrects the start phase, not the frequency. Over the first span after a cold start the loop takes no step before the first data symbol, HEADER_LEN + 64 symbols after the marked symbol, since f and E are zero until then. Its steps then also remove the phase error left at that symbol, up to an eighth of a turn (2^21) either way, and a quarter turn for each cycle slip while it pulls in. The next superframe's F therefore falls short of the carrier's step by (HEADER_LEN + 64) / N of it, where N is that span's count, and is off by up to 2^21 / N more either way, and by 2^22 / N more for each slip. Its ramp drifts by that error times the superframe's length, and the ramp is right from the superframe after that.
 
 Symbol buffer
 ^^^^^^^^^^^^^

@@ -211,8 +211,9 @@ def test_ramp_makes_fields_coherent():
     link.frequency = 1.0 / (4 * (model.FIELD_LEN + FORMAT["data_len"]))
     with_ramp, _ = simulate(link, superframes=5, seed=3, ramp_en=True)
     without_ramp, _ = simulate(link, superframes=5, seed=3, ramp_en=False)
-    # F of count 2 comes from count 1, whose mean step also carries the loop's
-    # removal of its start phase error, so the ramp is judged from count 3 on
+    # F of count 2 comes from count 1, whose span holds no loop step before its first
+    # data symbol and then the removal of the phase error left there, so the ramp is
+    # judged from count 3 on
     check_ramp(with_ramp, without_ramp, superframes=(3, 4))
 
 
