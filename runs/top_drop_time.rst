@@ -113,3 +113,30 @@ and 2.51%. As then, the hours lie between the passes (2 h 23 min and
 2 h 8 min), and the analysis had not ended 5 h 30 min after the start, when
 this section was written; the runs were stopped at the end of the working
 session, so levels, goals and record did not run.
+
+Second whole runs of 25 December
+--------------------------------
+
+Whole runs of flatfish and flatfish_eco (``make -j 2 -k signoff-flatfish
+signoff-flatfish_eco``, ``-j 7`` each) started at 07:06 UTC on the same
+layouts and partition runs as the runs above, from 618cbc1, whose design
+files are those of f9323c6. Nothing else ran on the machine after 08:02.
+Every check that ran beside the analysis had passed by 07:38 (26 at
+flatfish and 27 at flatfish_eco). The solver's files came at::
+
+  flatfish      ir/VDD.log   07:17   Percentage drop  : 3.94 %
+  flatfish      ir/VDD.log   09:09   Percentage drop  : 2.06 %
+  flatfish      ir/VSS.log   09:51   Percentage drop  : 5.25 %
+  flatfish      ir/VSS.log   12:14   Percentage drop  : 2.51 %
+  flatfish_eco  ir/VDD.log   07:15   Percentage drop  : 3.94 %
+  flatfish_eco  ir/VDD.log   09:30   Percentage drop  : 2.06 %
+  flatfish_eco  ir/VSS.log   10:15   Percentage drop  : 5.26 %
+
+The figures are those of every earlier run. The gap between the VDD passes
+was 1 h 52 min on the otherwise idle machine, against 2 h 23 min in the
+first run of the day, and 2 h 23 min between the VSS passes of flatfish.
+Neither analysis had ended at 12:41, 5 h 35 min after the start, when this
+section was written, and the runs were stopped at the end of the working
+session, so levels, goals and record did not run at the tops in them. The
+whole runs of 23 December remain the only ones whose analysis ended
+(4 h 22 min and 4 h 31 min in all).

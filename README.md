@@ -6,7 +6,7 @@ Flatfish-DEMOD is the DVB-S2X superframe demodulator of a satellite terminal SoC
 
 The picture is the routed top level of run top-final-17. The four slices (R0, MY, MX, R180) and the demod on the east side are drawn as their abstracts, the band and the three channels are outlined in red, the top's cells are coloured by unit and the pins are labelled by interface prefix. doc/images/corr_slice.png and doc/images/demod.png show the partitions of runs slice-final-5 and demod-final-12 in the same way, with their SRAM macros. Only the registers keep their unit in the netlist's names, so every other cell takes the unit of most of its neighbours. flow/image.tcl and flow/image.py draw each level from its final DEF, and `make pictures` copies them here.
 
-**Status: the RTL repairs of 24 December are laid out, and every partition is signed off on them. corr_slice and corr_slice_eco gave SIGNOFF PASS in whole `signoff run --record` runs at commit 66a962b (28 and 29 checks; the slice's layout has not changed since), and the demod's second layout, demod-final-12, gave SIGNOFF PASS in a whole run at 5588502 (28 checks, with lock compared and the outline's die_area_um2 goal in). Neither top is signed off. On top-final-17 at 5588502 each top passed every check but the drop analysis in one `signoff run --only` of all the others (28 and 29 checks, SIGNOFF PARTIAL), and the drop analysis, run on its own, read 3.94% on VDD in its first solver pass, the fault of the command that signoff/pending lists. Whole runs of both tops from f9323c6 (25 December, the same design files as this commit) passed every check that ran beside the drop analysis (26 and 27), whose solver passes read 3.94% and 2.06% on VDD and 5.25% and 2.51% on VSS at u_slice0's and u_slice2's centre nodes, as on top-final-12, and had not ended when the runs were stopped at the end of the working session (runs/top_drop_time.rst). Flat timing of the hierarchy has no negative slack in either delay model (hold +0.5 ps at FF).** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The figures below come from slice-final-5 (the slice's layout is unchanged byte for byte since 2ecdf2a, and its rebuild at 66a962b gives the same DEF and GDS), demod-final-12 and top-final-17, whose merged GDS holds demod-final-12 (runs/runs.csv, runs/signoff.csv, runs/repaired_rtl_layout.rst). The repairs bring the reference scrambler's Q branch and the SOSF of EN 302 307-1 and EN 302 307-2 (with the SOSF index in SOSF_INDEX), keep a history read through a core reset, refuse a COMMIT whose header would cut the report window of the running superframe, let the demod drain its pipeline during input pauses, and give the pilot broadcast's ramp the carrier frequency measured over the previous superframe. The scripts of the earlier ECO stages (the top's routed stage in flow/eco.tcl and the ECO revision's slice stage in flow/corr_slice_eco/) are all still part of the build, so no script was retired.
+**Status: the RTL repairs of 24 December are laid out, and every partition is signed off on them. corr_slice and corr_slice_eco gave SIGNOFF PASS in whole `signoff run --record` runs at commit 66a962b (28 and 29 checks; the slice's layout has not changed since), and the demod's second layout, demod-final-12, gave SIGNOFF PASS in a whole run at 5588502 (28 checks, with lock compared and the outline's die_area_um2 goal in). Neither top is signed off. On top-final-17 at 5588502 each top passed every check but the drop analysis in one `signoff run --only` of all the others (28 and 29 checks, SIGNOFF PARTIAL), and the drop analysis, run on its own, read 3.94% on VDD in its first solver pass, the fault of the command that signoff/pending lists. Whole runs of both tops from f9323c6 (25 December, the same design files as this commit) passed every check that ran beside the drop analysis (26 and 27), whose solver passes read 3.94% and 2.06% on VDD and 5.25% and 2.51% on VSS at u_slice0's and u_slice2's centre nodes, as on top-final-12, and had not ended when the runs were stopped at the end of the working session (runs/top_drop_time.rst); second whole runs on the same layouts from 618cbc1 the same day read the same figures, 2.51% on VSS at flatfish in its last solver pass at 12:14, and were stopped 5 h 35 min in, before the analysis ended. Flat timing of the hierarchy has no negative slack in either delay model (hold +0.5 ps at FF).** Every level is synthesized, placed, routed and merged to GDS at 677.9 ps. The figures below come from slice-final-5 (the slice's layout is unchanged byte for byte since 2ecdf2a, and its rebuild at 66a962b gives the same DEF and GDS), demod-final-12 and top-final-17, whose merged GDS holds demod-final-12 (runs/runs.csv, runs/signoff.csv, runs/repaired_rtl_layout.rst). The repairs bring the reference scrambler's Q branch and the SOSF of EN 302 307-1 and EN 302 307-2 (with the SOSF index in SOSF_INDEX), keep a history read through a core reset, refuse a COMMIT whose header would cut the report window of the running superframe, let the demod drain its pipeline during input pauses, and give the pilot broadcast's ramp the carrier frequency measured over the previous superframe. The scripts of the earlier ECO stages (the top's routed stage in flow/eco.tcl and the ECO revision's slice stage in flow/corr_slice_eco/) are all still part of the build, so no script was retired.
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ Closed: the specification and interface of both revisions (doc/), with the LLR l
 
 Open, each with its figure and cause in signoff/pending or tb/README.rst:
 
-- flatfish and flatfish_eco: not signed off. On top-final-17 at 5588502 every check but the drop analysis passed, and the drop analysis draws each partition's current at one node at its centre (flatfish:ir:drop/* and flatfish_eco:ir:drop/* in signoff/pending, a fault of the command, 3.94% on VDD in the first solver pass, then 2.06% on VDD and 2.51% on VSS in the whole run of 25 December, stopped before it ended). scripts/partition_drop.py stands in, at 0.775%.
+- flatfish and flatfish_eco: not signed off. On top-final-17 at 5588502 every check but the drop analysis passed, and the drop analysis draws each partition's current at one node at its centre (flatfish:ir:drop/* and flatfish_eco:ir:drop/* in signoff/pending, a fault of the command, 3.94% on VDD in the first solver pass, then 2.06% on VDD and 2.51% on VSS in the two whole runs of 25 December, both stopped before the analysis ended). scripts/partition_drop.py stands in, at 0.775%.
 - Release 1.0 is not made, because the tops are not signed off (runs/release.rst).
 - The demod channel holds 15 repeaters of the nets that pass the demod to channel 3, and no logic (runs/top_channels.rst).
 - Mutant survivors: demod 9, 10, 12, 13, 96 and 98 and the top's 13, 90, 94 and 110 are argued in tb/README.rst, each either equivalent or shown only by an undefined input. The demod passes the bars at 26 of 30 and 18 of 20, and the first bar needs 26, so one more survivor there fails it.
@@ -77,7 +77,7 @@ The flow needs the tools in tools/README.rst (which also says which tool runs ea
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the runs played by name (`bench-extra`: ramp, scrambler and sosf), the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at 8e1c2a3, with `env -i` (an empty HOME and a PATH) and THREADS=3 (the default), `.ci/run` passed in 1,235 s (`FLOW GATE PASS: 0 unlisted misses`), with the demod's starting utilization passing at 63.8% |
+| `make ci` | the test command (called by .ci/run): lock, design, bench, mutants and coverage at every level, the runs played by name (`bench-extra`: ramp, scrambler and sosf), the flow through detailed routing (and the top's routed ECO), the early sign-off, the floorplan check and equivalence, judged against signoff/pending; levels run side by side. From a clean clone at ae25f71, with `env -i` (an empty HOME and a PATH) and THREADS=3 (the default), `.ci/run` passed in about 1,080 s (`FLOW GATE PASS: 0 unlisted misses`), with the demod's starting utilization passing at 63.8% |
 | `make final-LEVEL` | synthesis to merged GDS of corr_slice, demod or flatfish |
 | `make views-LEVEL` | a partition's abstract LEF and Liberty at SS, TT and FF |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` with `--record` on the three partitions side by side and on the two tops together, then the project's own checks and the ECO's cell count. Not run in one piece on the repaired RTL: its steps were run one by one on the build of 66a962b (partitions' whole runs 1,306 to 1,646 s side by side, runs/release.rst) |
